@@ -77,30 +77,19 @@ module lane_engine_proof (
   logic       row_open;
   logic [8:0] row_column;
 
-  assign high_input = in_valid && (in_band == 2'd1 || in_band == 2'd2);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      high_input_late <= 1'b0;
-      row_open <= 1'b0;
-      row_column <= 9'd0;
-    end else begin
-      high_input_late <= high_input;
-      if (high_input) begin
-        row_open <= !in_last;
-        row_column <= in_col;
-      end
-    end
-  end
+  lane_order u_order (
+    .clk (clk), .rst (rst), .valid (in_valid), .band (in_band), .col (in_col), .last (in_last),
+    .high (high_input), .high_late (high_input_late), .open (row_open), .column (row_column)
+  );
 
   // Feed the high bands of a row in column order, end each high row with its last value, and change the
-  // descriptor only with a stripe start between rows. A stripe start also waits until the input register
-  // holds no high value, because the lane skips the pass update in that cycle.
+  // descriptor only with a stripe start between rows or with a reset. A stripe start also waits until the
+  // input register holds no high value, because the lane skips the pass update in that cycle.
 `ifndef FREE_ORDER
   always @(posedge clk) if (!rst) begin
     if (high_input && row_open) assume (in_col >= row_column);
     if (stripe_start) assume (!row_open && !high_input && !high_input_late);
-    if (!stripe_start) assume (desc_x_offset == $past(desc_x_offset) && desc_width == $past(desc_width));
+    if (!stripe_start && !$past(rst)) assume (desc_x_offset == $past(desc_x_offset) && desc_width == $past(desc_width));
   end
 `endif
 
@@ -162,6 +151,48 @@ module lane_engine_proof (
 
   // Every valid term that adds to the sum finds the same sum in the mutant
   always @(posedge clk) if (!rst && engine_term_valid && engine_term_tap != 2'd0) assert (mutant_sum == engine_sum);
+`endif
+
+`ifdef GRID_VALID_AT_1
+  // Hold a reset for two cycles at least, and start stripes only while the engine rests, so that no tap
+  // is left behind
+  logic reset_late;
+
+  always_ff @(posedge clk) reset_late <= rst;
+
+  always @(posedge clk) if (reset_late && !$past(reset_late)) assume (rst);
+`ifndef STRIPE_WHILE_ACTIVE
+  always @(posedge clk) if (!rst && stripe_start) assume (!engine_active);
+  always @(posedge clk) if (!rst && !engine_active) assert (engine_tap == 2'd0);
+`endif
+
+  // Rebuild the term valid and column sum of mutant 106, whose product valid ignores the grid valid
+  logic               mutant_product_valid;
+  logic               mutant_term_valid;
+  logic signed [19:0] mutant_valid_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst || stripe_start) begin
+      mutant_product_valid <= 1'b0;
+      mutant_term_valid <= 1'b0;
+    end else begin
+      mutant_product_valid <= 1'b1;
+      mutant_term_valid <= mutant_product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mutant_term_valid) begin
+      mutant_valid_sum <= (engine_term_tap == 2'd0) ? 20'(engine_term) : mutant_valid_sum + 20'(engine_term);
+    end
+  end
+
+  // The mutant writes a column value exactly where the lane does, and from the same sum
+  always @(posedge clk) if (!rst) begin
+    if (engine_term_valid) assert (mutant_term_valid);
+    if (mutant_term_valid && engine_term_tap == 2'd3) assert (engine_term_valid);
+    if (engine_term_valid && engine_term_tap != 2'd0) assert (mutant_valid_sum == engine_sum);
+  end
 `endif
 
 endmodule

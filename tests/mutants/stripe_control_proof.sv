@@ -1,4 +1,4 @@
-// Stripe control frame start proof harness
+// Stripe control proof harness
 
 module stripe_control_proof (
   input logic        clk,
@@ -17,8 +17,14 @@ module stripe_control_proof (
   input logic        shadow_armed
 );
 
-  logic stripe_start;
-  logic frame_start;
+  logic        stripe_start;
+  logic        frame_start;
+  logic        pix_valid;
+  logic        pix_first;
+  logic        pix_last;
+  logic        pix_first_row;
+  logic [11:0] desc_x_offset;
+  logic [9:0]  desc_width;
 
   knr_stripe_ctrl u_ctrl (
     .clk                 (clk),
@@ -36,11 +42,11 @@ module stripe_control_proof (
     .shadow_line_period  (shadow_line_period),
     .shadow_armed        (shadow_armed),
     .commit              (),
-    .pix_valid           (),
+    .pix_valid           (pix_valid),
     .pix_data            (),
-    .pix_first           (),
-    .pix_last            (),
-    .pix_first_row       (),
+    .pix_first           (pix_first),
+    .pix_last            (pix_last),
+    .pix_first_row       (pix_first_row),
     .stat_valid          (),
     .stat_pixel          (),
     .stat_first          (),
@@ -51,8 +57,8 @@ module stripe_control_proof (
     .slot_index          (),
     .frame_start         (frame_start),
     .busy                (),
-    .desc_x_offset       (),
-    .desc_width          (),
+    .desc_x_offset       (desc_x_offset),
+    .desc_width          (desc_width),
     .desc_core_start     (),
     .desc_core_end       (),
     .desc_frame_width    (),
@@ -68,7 +74,81 @@ module stripe_control_proof (
 
   initial assume (rst);
 
-`ifdef CONVERSE
+`ifdef ROWS
+  // Arm only frame heights and line periods that keep the rules of the stripe timing
+  always @(posedge clk) if (shadow_armed) begin
+    assume (shadow_frame_height >= 12'd16 && shadow_frame_height <= 12'd2176);
+`ifndef SHORT_PERIOD
+    assume (shadow_line_period >= 13'(shadow_width) + 13'd32 && shadow_line_period >= 13'd160);
+`endif
+  end
+
+  // Give rows of exactly the stripe width, apart by the blanking, with quiet before every stripe start
+  logic       pixel_open;
+  logic       pixel_legal;
+  logic [9:0] pixel_since_open;
+  logic [9:0] pixel_since_close;
+
+  row_stream #(.SPACING (1), .GAP (32), .LENGTH (512)) u_pixels (
+    .clk (clk), .rst (rst), .valid (pix_valid), .first (pix_first), .last (pix_last), .first_row (pix_first_row),
+    .open (pixel_open), .legal (pixel_legal)
+  );
+
+  always @(posedge clk) if (!rst) begin
+    assert (pixel_legal);
+    assert (pix_valid || !(pix_first || pix_last || pix_first_row));
+    if (pix_valid && !pix_first) assert (pix_last == (pixel_since_open == desc_width - 10'd2));
+    assert (desc_width[3:0] == 4'd0 && desc_width >= 10'd64 && desc_width <= 10'd512);
+    if (!stripe_start && !$past(rst)) assert (desc_x_offset == $past(desc_x_offset) && desc_width == $past(desc_width));
+    if (stripe_start) assert (!pixel_open && pixel_since_close >= 10'd64);
+  end
+
+`ifndef SHORT_PERIOD
+  // Tie the rows to the line counter, the slot counter and the limits latched at the stripe start
+  logic        running;
+  logic        line_pixels;
+  logic        real_line;
+  logic        stripe_line;
+  logic [12:0] line_cycle;
+  logic [12:0] slot;
+  logic [12:0] period_last;
+  logic [9:0]  width_last;
+  logic [12:0] real_last;
+  logic [12:0] stripe_last;
+  logic [12:0] busy_last;
+  logic [12:0] desc_line_period;
+  logic [11:0] desc_frame_height;
+
+  always @(posedge clk) if (!rst) begin
+    assert (desc_line_period >= 13'(desc_width) + 13'd32 && desc_line_period >= 13'd160);
+    assert (desc_frame_height >= 12'd16 && desc_frame_height <= 12'd2176);
+    if (running) begin
+      assert (width_last == desc_width - 10'd1);
+      assert (period_last >= 13'(width_last) + 13'd32 && period_last >= 13'd159 && line_cycle <= period_last);
+      assert (real_last < 13'd4096 && stripe_last == real_last + 13'd24 && busy_last == stripe_last + 13'd2);
+      assert (slot <= busy_last && real_line == (slot <= real_last) && stripe_line == (slot <= stripe_last));
+    end else begin
+      assert (line_cycle == 13'd0 && slot == 13'd0 && real_line && stripe_line);
+      assert (!pixel_open && pixel_since_close >= 10'd64);
+    end
+    if (pixel_open) begin
+      assert (running && (real_line || stripe_line) && (line_pixels || line_cycle == 13'(width_last) + 13'd1));
+      assert (13'(pixel_since_open) + 13'd2 == line_cycle && line_cycle <= 13'(width_last) + 13'd1);
+    end else begin
+      assert (!(running && line_pixels && (real_line || stripe_line)) || line_cycle <= 13'd1);
+    end
+    if (running && !real_line && !stripe_line) assert (!pixel_open);
+  end
+
+  // The blanking since the last row covers what is left of the line, saturation aside
+  always @(posedge clk) if (!rst && running && pixel_since_close != 10'h3ff) begin
+    if (!pixel_open && line_cycle >= 13'd2 && (real_line || stripe_line)) begin
+      assert (14'(pixel_since_close) + 14'(period_last) >= 14'(line_cycle) + 14'd30);
+    end
+    if (line_cycle <= 13'd1 || !real_line && !stripe_line) assert (14'(pixel_since_close) >= 14'(line_cycle) + 14'd31);
+  end
+`endif
+`elsif CONVERSE
   always @(posedge clk) if (!rst) assert (!stripe_start || frame_start);
 `else
   always @(posedge clk) if (!rst) assert (!frame_start || stripe_start);
