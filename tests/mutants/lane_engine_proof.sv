@@ -137,6 +137,95 @@ module lane_engine_proof (
   always @(posedge clk) if (!rst && engine_active && engine_tap != 2'd0) assert (engine_issue);
 `endif
 
+`ifdef QUIET_ENGINE
+  // Grant a fetch in its third cycle at the latest, as the grid unit does behind lane one
+  logic       fetch_req;
+  logic [1:0] waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst || !fetch_req || fetch_grant) begin
+      waiting <= 2'd0;
+    end else begin
+      waiting <= waiting + 2'd1;
+    end
+  end
+
+`ifndef FREE_GRANT
+  always @(posedge clk) if (!rst && fetch_req && waiting == 2'd2) assume (fetch_grant);
+`endif
+
+  // Feed no value between a reset and the next stripe start
+  logic started;
+
+  always_ff @(posedge clk) started <= !rst && (started || stripe_start);
+
+  always @(posedge clk) if (!rst && !started) assume (!in_valid);
+
+  // Count the cycles since the last high value, open row or stripe start
+  logic       start_pending;
+  logic [8:0] quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst || high_input || row_open || stripe_start || start_pending) begin
+      quiet <= 9'd0;
+    end else if (quiet != 9'h1ff) begin
+      quiet <= quiet + 9'd1;
+    end
+  end
+`endif
+
+`ifdef ENGINE_RESTS
+  // Bound the work left to the fetch, ten cycles a column with its response, and to the engine, four
+  logic [2:0]  fetch_state;
+  logic [3:0]  fetch_column;
+  logic [3:0]  window_columns;
+  logic [3:0]  engine_column;
+  logic [11:0] window_loaded;
+  logic        response_valid;
+  logic        response_final;
+  logic [3:0]  response_column;
+  logic [3:0]  fetch_step;
+  logic [8:0]  fetch_left;
+  logic [8:0]  engine_left;
+
+  always_comb begin
+    case (fetch_state)
+      3'd1: fetch_step = 4'd10;
+      3'd2: fetch_step = 4'd9;
+      3'd3: fetch_step = 4'd8;
+      3'd4: fetch_step = 4'd7 - 4'(waiting);
+      3'd5: fetch_step = 4'd4 - 4'(waiting);
+      default: fetch_step = 4'd0;
+    endcase
+    if (fetch_state == 3'd0) begin
+      fetch_left = 9'(response_valid);
+    end else begin
+      fetch_left = 9'd10 * 9'(window_columns - 4'd1 - fetch_column) + 9'(fetch_step);
+    end
+    engine_left = 9'd4 * 9'(window_columns - engine_column) - 9'(engine_tap);
+  end
+
+  always @(posedge clk) if (!rst) begin
+    if (quiet >= 9'd176) assert (!engine_active);
+    if (engine_active && quiet != 9'd0) assert (10'(quiet) + 10'(fetch_left) + 10'(engine_left) <= 10'd176);
+`ifndef FREE_GRANT
+    assert (window_columns >= 4'd4 && window_columns <= 4'd12);
+    if (!started) assert (!engine_active && !start_pending && fetch_state == 3'd0);
+    if (engine_active) assert (engine_column < window_columns);
+    if (fetch_state != 3'd0) assert (fetch_column < window_columns && fetch_state <= 3'd5);
+    assert (fetch_req == (fetch_state == 3'd4 || fetch_state == 3'd5));
+    if (fetch_req) assert (waiting <= 2'd2);
+    for (int column = 0; column < 12; column++) begin
+      if (started && !start_pending && 4'(column) < window_columns
+          && (fetch_state == 3'd0 || 4'(column) < fetch_column)
+          && !(response_valid && response_final && response_column == 4'(column))) begin
+        assert (window_loaded[column]);
+      end
+    end
+`endif
+  end
+`endif
+
 `ifdef STALL_FREE_PROVED
   // Rebuild the column sum of mutant 110, which loads on every cycle
   logic signed [19:0] mutant_sum;
@@ -154,15 +243,17 @@ module lane_engine_proof (
 `endif
 
 `ifdef GRID_VALID_AT_1
-  // Hold a reset for two cycles at least, and start stripes only while the engine rests, so that no tap
-  // is left behind
+  // Hold a reset for two cycles at least and start a stripe only after 256 quiet cycles, so that the engine
+  // rests and leaves no tap behind. The interface asks four cycles of reset, and the stripe timing gives
+  // the quiet cycles. The engine rests after 176 quiet cycles, as task engine_rests proves.
   logic reset_late;
 
   always_ff @(posedge clk) reset_late <= rst;
 
   always @(posedge clk) if (reset_late && !$past(reset_late)) assume (rst);
+  always @(posedge clk) if (!rst) assume ((quiet < 9'd176 && started) || !engine_active);
 `ifndef STRIPE_WHILE_ACTIVE
-  always @(posedge clk) if (!rst && stripe_start) assume (!engine_active);
+  always @(posedge clk) if (!rst && stripe_start) assume (!started || quiet >= 9'd256);
   always @(posedge clk) if (!rst && !engine_active) assert (engine_tap == 2'd0);
 `endif
 

@@ -83,7 +83,7 @@ module stripe_control_proof (
 `endif
   end
 
-  // Give rows of exactly the stripe width, apart by the blanking, with quiet before every stripe start
+  // Follow the pixel rows
   logic       pixel_open;
   logic       pixel_legal;
   logic [9:0] pixel_since_open;
@@ -94,13 +94,20 @@ module stripe_control_proof (
     .open (pixel_open), .legal (pixel_legal)
   );
 
+  // Note the first stripe start after a reset
+  logic started;
+
+  always_ff @(posedge clk) started <= !rst && (started || stripe_start);
+
+  // Check the rows, the held descriptor and the quiet before a stripe start
   always @(posedge clk) if (!rst) begin
     assert (pixel_legal);
+    if (pix_valid) assert (started || stripe_start);
     assert (pix_valid || !(pix_first || pix_last || pix_first_row));
     if (pix_valid && !pix_first) assert (pix_last == (pixel_since_open == desc_width - 10'd2));
     assert (desc_width[3:0] == 4'd0 && desc_width >= 10'd64 && desc_width <= 10'd512);
     if (!stripe_start && !$past(rst)) assert (desc_x_offset == $past(desc_x_offset) && desc_width == $past(desc_width));
-    if (stripe_start) assert (!pixel_open && pixel_since_close >= 10'd64);
+    if (stripe_start) assert (!pixel_open && pixel_since_close >= 10'd320);
   end
 
 `ifndef SHORT_PERIOD
@@ -123,13 +130,14 @@ module stripe_control_proof (
     assert (desc_line_period >= 13'(desc_width) + 13'd32 && desc_line_period >= 13'd160);
     assert (desc_frame_height >= 12'd16 && desc_frame_height <= 12'd2176);
     if (running) begin
+      assert (started || stripe_start);
       assert (width_last == desc_width - 10'd1);
       assert (period_last >= 13'(width_last) + 13'd32 && period_last >= 13'd159 && line_cycle <= period_last);
       assert (real_last < 13'd4096 && stripe_last == real_last + 13'd24 && busy_last == stripe_last + 13'd2);
       assert (slot <= busy_last && real_line == (slot <= real_last) && stripe_line == (slot <= stripe_last));
     end else begin
       assert (line_cycle == 13'd0 && slot == 13'd0 && real_line && stripe_line);
-      assert (!pixel_open && pixel_since_close >= 10'd64);
+      assert (!pixel_open && pixel_since_close >= 10'd320);
     end
     if (pixel_open) begin
       assert (running && (real_line || stripe_line) && (line_pixels || line_cycle == 13'(width_last) + 13'd1));
@@ -145,7 +153,8 @@ module stripe_control_proof (
     if (!pixel_open && line_cycle >= 13'd2 && (real_line || stripe_line)) begin
       assert (14'(pixel_since_close) + 14'(period_last) >= 14'(line_cycle) + 14'd30);
     end
-    if (line_cycle <= 13'd1 || !real_line && !stripe_line) assert (14'(pixel_since_close) >= 14'(line_cycle) + 14'd31);
+    if (line_cycle <= 13'd1 || slot == stripe_last + 13'd1) assert (14'(pixel_since_close) >= 14'(line_cycle) + 14'd31);
+    if (slot == busy_last) assert (15'(pixel_since_close) >= 15'(line_cycle) + 15'(period_last) + 15'd32);
   end
 `endif
 `elsif CONVERSE
