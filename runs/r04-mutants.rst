@@ -107,3 +107,71 @@ mutant   unit           how settled                                           re
 =======  =============  ====================================================  ===============================
 
 The sign-off still counts all six as survivors, because it has no list of proved mutants. The bench, the cases and the RTL are unchanged, so the bench and the mutant check were not run again.
+
+Addendum: mutants 93, 106 and 110 of lane two
+---------------------------------------------
+
+``signoff run signoff/kuopio_nr.toml --only mutants -j 3`` was repeated on the RTL of commit ce53e9c and drew the same six survivors in 513 s. Its notes name the three lane mutants exactly:
+
+::
+
+  survivor 93 (control): rtl/knr_thresh_lane.sv:256: u_lane2.engine_active inverted
+  survivor 106 (control): rtl/knr_thresh_lane.sv:326: u_lane2.engine_grid_valid stuck at 1
+  survivor 110 (control): rtl/knr_thresh_lane.sv:372: u_lane2.engine_term_valid stuck at 1 as the
+      condition of 'engine_sum <= engine_total;', in the logic of u_lane2.engine_sum
+
+Mutant 106 is therefore not the same change as 110. It holds the product and term valid bits of the engine high, except in the two cycles after a reset or a stripe start, so the column sum loads on every cycle as in 110, and a column value is also written on every term of tap 3.
+
+Mutants 106 and 110 are now proved equivalent at the ports, and mutant 93 still rests on argument. ``tests/mutants/run`` holds 16 more proofs for them, each with a control that must fail. On the tests of commit 640e85f and the unchanged RTL it printed ``28 passed, 0 failed`` in 224 s.
+
+The order of lane two's input is now proved on the units that feed it, one unit at a time. Each proof assumes what the one before it proves, and the latencies that link them are added up below the table. The monitor of a row stream (``row_stream.sv``) states what every link carries: rows that open after a gap, take a value every one or two cycles and close with their last value.
+
+==================================  ================================================  =====================================
+task                                proves                                            assumes
+==================================  ================================================  =====================================
+``stripe_control`` ``rows``         pixel rows of exactly the committed width,        armed descriptors keep the frame
+                                    32 cycles apart, descriptor changed only by a     height and line period rules
+                                    stripe start or a reset, 320 quiet cycles and
+                                    no open row before every stripe start, no pixel
+                                    between a reset and the next stripe start
+``lift_delay`` ``full``             level-one horizontal analysis delays every        rows 24 cycles apart
+                                    flag by 12 cycles
+``lift_rows`` ``level_one``         LL1 rows leave every other cycle, 24 cycles       rows of the width, 32 cycles apart,
+                                    apart, and close on column ``W/2 - 1``,           width changed only between rows
+                                    9 cycles behind the input
+``lift_delay`` ``half``             level-two horizontal analysis delays every        rows every other cycle, 24 cycles
+                                    flag by 23 cycles                                 apart
+``lift_rows`` ``level_two``         the lane's order: LH and HH columns of a row      rows every other cycle, 16 cycles
+                                    never decrease, each high row closes within       apart
+                                    9 cycles of its input row, 9 cycles latency
+``lane_requests`` ``two_cycles``    lane one requests the grid for two cycles         the grid grants lane one at once
+                                    running at most
+``lane_engine`` ``engine_rests``    lane two's engine rests 176 cycles after its      the lane's order, a fetch granted
+                                    last high row or stripe start, and from a reset   in its third cycle, no value between
+                                    to the next stripe start                          a reset and the next stripe start
+==================================  ================================================  =====================================
+
+The latencies from the pixel rows to lane two's input add up to 12 + 9 + 23 + 9 = 53 cycles, so the lane's input has been quiet for at least 267 cycles, with its last row closed, at every stripe start. That covers the lane proof's assumption about stripe starts and the 256 quiet cycles that mutant 106 needs. The grid unit grants lane two only while lane one does not request (``fetch2_grant = fetch2_req && !fetch1_req``), so a lane-two fetch waits two cycles at most. The analysis units and both lanes run on clocks gated by the same enable, which closes only after the stripe control has stopped running, so the quiet cycles counted above are clock cycles of those units too.
+
+Mutant 110 is proved by ``lane_engine.sby`` tasks ``stall_free`` and ``stuck_at_1`` as before, now under proved input order. Mutant 106 is proved by task ``grid_valid_at_1``. It rebuilds the mutant's valid bits and column sum beside the lane and proves that the mutant writes a column value exactly where the lane does, from the same sum. It needs the stall-free engine, the engine at rest at every stripe start (task ``engine_rests`` with the stripe timing above) and a reset of two cycles or more. Without the quiet cycles before a stripe start, the mutant writes a column the lane does not write at step 31 of the control.
+
+The remaining assumptions are rules of the specification and of the interface, not properties of the design:
+
+- An armed descriptor keeps the frame-height rule (16 to 2176) and the line-period rule (at least ``W + 32`` and 160). A descriptor that breaks them is used with only its offset and width corrected, and no proof covers it.
+- ``rst_pix_n`` is held low for four cycles at least, as the interface requires, which the synchronizer turns into two or more cycles of ``rst_pix``.
+
+=======  ===================================  ===========================================  ========================
+mutant   before                               now                                          control that fails
+=======  ===================================  ===========================================  ========================
+93       argued only                          argued, with measured margins; no test       none, not tried by tool
+                                              kills it
+106      argued only                          proved, ``grid_valid_at_1`` (2 s) with       ``stripe_while_active``,
+                                              ``engine_rests`` (3 s) and the input-order   step 31
+                                              proofs
+110      proved for the lane under an         proved, ``stuck_at_1`` (3 s) with            ``free_order`` step 17,
+         assumed input order                  ``stall_free`` and the input-order proofs    ``wrong_reload`` step 21
+=======  ===================================  ===========================================  ========================
+
+Mutant 93 makes the engine issue on every other cycle at most, and in the mutation check's netlist it stops at the first unloaded column after its last one (in a Verilator run of an RTL copy, the read of ``window_loaded`` beyond column 11 is undefined and the engine cycles on, which explains the generation check seen in the first addendum). The engine computes the same columns from the same window and weights, only later. It falls behind only on the last four columns of a pass, which follow the row's last value, and on the fill at a stripe start. A probe of the unmodified lane measured the least time from a column write to its first read: 217 cycles in ``workload`` and ``stripes``, 245 in ``grid_4k``, and 185 in a stream of 128 pixels at the least period of 160 cycles. The mutant loses about 17 cycles on those columns. Streams of three frames at widths 64 and 128 with a period of 160, 192 with 224, and 512 with 544 were run on the mutation check's own bench with ``+signoff_mutant=93``, and each passed, so none of them was added. Mutants 106 and 110 passed them too. A proof of 93 would compare column values between two lanes, which yosys can build with ``mutate -mode inv`` on ``$driver$engine_active``, and it would need the gap between a high row and the next low row, which the input-order proofs do not carry yet. That was not tried.
+
+The bench, the cases and the RTL are unchanged. The sign-off still counts all six as survivors, because it has no list of proved mutants.
