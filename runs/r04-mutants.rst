@@ -172,6 +172,6 @@ mutant   before                               now                               
          assumed input order                  ``stall_free`` and the input-order proofs    ``wrong_reload`` step 21
 =======  ===================================  ===========================================  ========================
 
-Mutant 93 makes the engine issue on every other cycle at most, and in the mutation check's netlist it stops at the first unloaded column after its last one (in a Verilator run of an RTL copy, the read of ``window_loaded`` beyond column 11 is undefined and the engine cycles on, which explains the generation check seen in the first addendum). The engine computes the same columns from the same window and weights, only later. It falls behind only on the last four columns of a pass, which follow the row's last value, and on the fill at a stripe start. A probe of the unmodified lane measured the least time from a column write to its first read: 217 cycles in ``workload`` and ``stripes``, 245 in ``grid_4k``, and 185 in a stream of 128 pixels at the least period of 160 cycles. The mutant loses about 17 cycles on those columns. Streams of three frames at widths 64 and 128 with a period of 160, 192 with 224, and 512 with 544 were run on the mutation check's own bench with ``+signoff_mutant=93``, and each passed, so none of them was added. Mutants 106 and 110 passed them too. A proof of 93 would compare column values between two lanes, which yosys can build with ``mutate -mode inv`` on ``$driver$engine_active``, and it would need the gap between a high row and the next low row, which the input-order proofs do not carry yet. That was not tried.
+Mutant 93 makes the engine issue on every other cycle at most, and in the mutation check's netlist it stops at the first unloaded column after its last one (in a Verilator run of an RTL copy, the read of ``window_loaded`` beyond column 11 is undefined and the engine cycles on, which explains the generation check seen in the first addendum). The engine computes the same columns from the same window and weights, only later. It falls behind only on the last four columns of a pass, which follow the row's last value, and on the fill at a stripe start. A probe of the unmodified lane measured the least time from a column write to its first read: 217 cycles in ``workload`` and ``stripes``, 245 in ``grid_4k``, and 185 in a stream of 128 pixels at the least period of 160 cycles. The mutant loses about 17 cycles on those columns. Streams of three frames at widths 64 and 128 with a period of 160, 192 with 224, and 512 with 544 were run on the mutation check's own bench with ``+signoff_mutant=93``, and each passed, so none of them was added. Mutants 106 and 110 passed them too. An RTL copy of mutant 93 that reads ``window_loaded`` as the netlist does gave the same ``m_axis_tdata`` as the unmodified RTL in every cycle of ``workload``, ``stripes``, ``grid_4k`` and ``frames``, valid or not. A proof of 93 would compare column values between two lanes, which yosys can build with ``mutate -mode inv`` on ``$driver$engine_active``, and it would need the gap between a high row and the next low row, which the input-order proofs do not carry yet. That was not tried.
 
 The bench, the cases and the RTL are unchanged. The sign-off still counts all six as survivors, because it has no list of proved mutants.

@@ -205,6 +205,8 @@ module lane_engine_proof (
     engine_left = 9'd4 * 9'(window_columns - engine_column) - 9'(engine_tap);
   end
 
+  // Quiet cycles and work left add up to 176 at most while the engine runs, because every quiet cycle
+  // takes at least one cycle off the fetch or the engine. The invariants below make that inductive.
   always @(posedge clk) if (!rst) begin
     if (quiet >= 9'd176) assert (!engine_active);
     if (engine_active && quiet != 9'd0) assert (10'(quiet) + 10'(fetch_left) + 10'(engine_left) <= 10'd176);
