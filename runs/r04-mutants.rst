@@ -122,7 +122,7 @@ Addendum: mutants 93, 106 and 110 of lane two
 
 Mutant 106 is therefore not the same change as 110. It holds the product and term valid bits of the engine high, except in the two cycles after a reset or a stripe start, so the column sum loads on every cycle as in 110, and a column value is also written on every term of tap 3.
 
-Mutants 106 and 110 are now proved equivalent at the ports, and mutant 93 still rests on argument. ``tests/mutants/run`` holds 16 more proofs for them, each with a control that must fail. On the tests of commit 640e85f and the unchanged RTL it printed ``28 passed, 0 failed`` in 224 s.
+Mutants 106 and 110 are now proved equivalent at the ports, and mutant 93 still rests on argument. ``tests/mutants/run`` holds 16 more proofs for them, each with a control that must fail. On the tests of commit 640e85f and the unchanged RTL it printed ``28 passed, 0 failed`` in 224 s, and the same in 198 s at 6047d1f, whose proofs differ only in a comment.
 
 The order of lane two's input is now proved on the units that feed it, one unit at a time. Each proof assumes what the one before it proves, and the latencies that link them are added up below the table. The monitor of a row stream (``row_stream.sv``) states what every link carries: rows that open after a gap, take a value every one or two cycles and close with their last value.
 
