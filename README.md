@@ -65,14 +65,14 @@ Release 1.0 is commit fa7b416. Its hand-off views are those of run r12 (`build/f
 
 ## Using it
 
-You need the installed tools of the ASAP7 flow on your PATH: OpenROAD, Yosys (with `read_slang`), KLayout, Icarus Verilog or Verilator, Python 3, and the sign-off command `signoff`, which is required: it is the project's sign-off, and nothing in this repository replaces it. `FLOW_HOME` must point at the OpenROAD flow scripts, whose ASAP7 platform gives the cells and SRAM views.
+You need the installed tools of the ASAP7 flow on your PATH: OpenROAD, Yosys (with `read_slang`), KLayout, Icarus Verilog or Verilator, SymbiYosys for the mutant proofs, Python 3, and the sign-off command `signoff`, which is required: it is the project's sign-off, and nothing in this repository replaces it. `FLOW_HOME` must point at the OpenROAD flow scripts, whose ASAP7 platform gives the cells and SRAM views.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through detailed placement, the early sign-off on the placed database, and the floorplan check; it ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through detailed placement, the early sign-off on the placed database, the floorplan check and the mutant proofs; it ends with `N passed, N failed` |
 | `make flow` | synthesis to detailed placement, timing reports at SS and FF in both modes, the layout picture and the floorplan check |
 | `signoff run signoff/kuopio_nr.toml --only lock,design,bench --out build/signoff-bench` | the self-checking bench on the RTL, about 30 seconds |
-| `signoff run signoff/kuopio_nr.toml` | the whole sign-off (it fails today on the items in `signoff/pending`) |
+| `signoff run signoff/kuopio_nr.toml` | the whole sign-off, about 50 minutes |
 | `make signoff` | the whole design from the RTL through routing, the timing ECO, the GDS and the hand-off views, then the whole sign-off beside the scripts above (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), about four hours from a clean checkout |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/flow/handoff` with their manifest, and the checks of the views against each other |
 | `make prove-mutants` | the mutant equivalence proofs, about four minutes |
