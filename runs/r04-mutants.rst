@@ -174,8 +174,8 @@ mutant   before                               now                               
          assumed input order                  ``stall_free`` and the input-order proofs    ``wrong_reload`` step 21
 =======  ===================================  ===========================================  ========================
 
-Mutant 93 makes the engine issue on every other cycle at most, and in the mutation check's netlist it stops at the first unloaded column after its last one (in a Verilator run of an RTL copy, the read of ``window_loaded`` beyond column 11 is undefined and the engine cycles on, which explains the generation check seen in the first addendum). The engine computes the same columns from the same window and weights, only later. It falls behind only on the last four columns of a pass, which follow the row's last value, and on the fill at a stripe start. A probe of the unmodified lane measured the least time from a column write to its first read: 217 cycles in ``workload`` and ``stripes``, 245 in ``grid_4k``, and 185 in a stream of 128 pixels at the least period of 160 cycles. The mutant loses about 17 cycles on those columns. Streams of three frames at widths 64 and 128 with a period of 160, 192 with 224, and 512 with 544 were run on the mutation check's own bench with ``+signoff_mutant=93``, and each passed, so none of them was added. Mutants 106 and 110 passed them too. An RTL copy of mutant 93 that reads ``window_loaded`` as the netlist does gave the same ``m_axis_tdata`` as the unmodified RTL in every cycle of ``workload``, ``stripes``, ``grid_4k`` and ``frames``, valid or not. A proof of 93 would compare column values between two lanes, which yosys can build with ``mutate -mode inv`` on ``$driver$engine_active``, and it would need the gap between a high row and the next low row, which the input-order proofs do not carry yet. That was not tried.
+Mutant 93 makes the engine issue on every other cycle at most, and in the mutation check's netlist it stops at the first unloaded column after its last one (in a Verilator run of an RTL copy, the read of ``window_loaded`` beyond column 11 is undefined and the engine cycles on, which explains the generation check seen in the first addendum). The engine computes the same columns from the same window and weights, only later. It falls behind only on the last four columns of a pass, which follow the row's last value, and on the fill at a stripe start. A probe of the unmodified lane measured the least time from a column write to its first read: 217 cycles in ``workload`` and ``stripes``, 245 in ``grid_4k``, and 185 in a stream of 128 pixels at the least period of 160 cycles. The mutant loses about 17 cycles on those columns. Streams of three frames at widths 64 and 128 with a period of 160, 192 with 224, and 512 with 544 were run on the mutation check's own bench with ``+signoff_mutant=93``, and each passed, so none of them was added. Mutants 106 and 110 passed them too. An RTL copy of mutant 93 that reads ``window_loaded`` as the netlist does gave the same ``m_axis_tdata`` as the unmodified RTL in every cycle of ``workload``, ``stripes``, ``grid_4k`` and ``frames``, valid or not. A proof of 93 would compare column values between two lanes, which yosys can build with ``mutate -mode inv`` on ``$driver$engine_active``, and it would need the gap between a high row and the next low row, which the input-order proofs do not carry yet. The attempt at that proof follows.
 
-Mutant 93 was then tried by tool, and it stays open. ``lane_engine.sby`` builds the mutant's engine, its three pipeline stages and its own column values beside the unmodified lane, fed from the lane's window, weights, loaded flags and pass. Task ``inverted_rebuild`` proves (k-induction, depth 2, 24 s) that this copy follows the lane in every cycle once Yosys has inverted the output of the ``engine_active`` register for all its readers with ``mutate -mode inv``, which is how the mutation check builds the mutant. Against the unmutated lane, ``rebuild_unmutated`` fails at step 1. Task ``inverted_active`` compares the four column values that every HL, LH and HH value reads. It assumes the input order above, a width that is a multiple of 16 with every column inside it, and that a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles there, but the input-order proofs carry neither gap, so both would remain assumptions. With both cut to 16 cycles (``inverted_short_gap``), BMC finds a read at step 36 that gets the mutant's old column value, so a gap is needed. The invariants bound the fetch after an arm and the mutant's work left once the row has closed, and they tie every pipeline stage, the column sums and the written column values to the window and weights. k-induction at depth 3 still ends in a counterexample to induction, most recently on the count of columns the mutant has written when both engines stand at the same position, after 1 to 8 minutes a run, and the time ran out there. Both tasks stay in ``lane_engine.sby`` and ``tests/mutants/run`` does not run them. The script runs the copy and its control, and at 5f2f8d7 it printed ``30 passed, 0 failed`` in about 300 s.
+Mutant 93 was then tried by tool, and it stays open. ``lane_engine.sby`` builds the mutant's engine, its three pipeline stages and its own column values beside the unmodified lane, fed from the lane's window, weights, loaded flags and pass. Task ``inverted_rebuild`` proves (k-induction, depth 2, 24 s) that this copy follows the lane in every cycle once Yosys has inverted the output of the ``engine_active`` register for all its readers with ``mutate -mode inv``, which is how the mutation check builds the mutant. Against the unmutated lane, ``rebuild_unmutated`` fails at step 1. Task ``inverted_active`` compares the four column values that every HL, LH and HH value reads. It assumes the input order above, a width that is a multiple of 16 with every column inside it, and that a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles there, but the input-order proofs carry neither gap, so both would remain assumptions. With both cut to 16 cycles (``inverted_short_gap``), BMC finds a read at step 36 that gets the mutant's old column value, so a gap is needed. The invariants bound the fetch after an arm and the mutant's work left once the row has closed, and they tie every pipeline stage, the column sums and the written column values to the window and weights. k-induction at depth 3 still ends in a counterexample to induction, most recently on the count of columns the mutant has written when both engines stand at the same position, after 1 to 8 minutes a run, and the time ran out there. Both tasks stay in ``lane_engine.sby`` and ``tests/mutants/run`` does not run them. The script runs the copy and its control, and at bd0dc9e it printed ``30 passed, 0 failed`` in about 300 s.
 
 The bench, the cases and the RTL are unchanged. The sign-off still counts all six as survivors, because it has no list of proved mutants.
