@@ -290,6 +290,31 @@ module lane_engine_proof (
 `endif
 
 `ifdef INVERTED_ACTIVE
+
+  // Assert or assume each group of invariants, as the task needs
+`ifdef CONTROL_PROVED
+`define CONTROL(check) assume (check)
+`else
+`define CONTROL(check) assert (check)
+`endif
+`ifdef LANE_VALUES
+`define LANE_DATA(check) assert (check)
+`define MUTANT_DATA(check) begin end
+`define MATCH(check) begin end
+`elsif MUTANT_VALUES
+`define LANE_DATA(check) begin end
+`define MUTANT_DATA(check) assert (check)
+`define MATCH(check) begin end
+`elsif VALUES_PROVED
+`define LANE_DATA(check) begin end
+`define MUTANT_DATA(check) begin end
+`define MATCH(check) assert (check)
+`else
+`define LANE_DATA(check) assert (check)
+`define MUTANT_DATA(check) assert (check)
+`define MATCH(check) assert (check)
+`endif
+
   // Probe the window, the weights, the column values and the engine pipeline
   logic [767:0]       window;
   logic [43:0]        engine_weight;
@@ -320,10 +345,6 @@ module lane_engine_proof (
 
   function automatic [10:0] weight_word(input [43:0] weights, input [1:0] tap);
     weight_word = 11'(weights >> (11 * (3 - tap)));
-  endfunction
-
-  function automatic [15:0] value_word(input [191:0] values, input [3:0] column);
-    value_word = 16'(values >> (16 * (11 - column)));
   endfunction
 
   function automatic signed [17:0] term_of(input [21:0] high, input [20:0] low, input [1:0] tap);
@@ -417,8 +438,8 @@ module lane_engine_proof (
     inverted_grid_weight <= weight_word(engine_weight, inverted_tap);
     inverted_product_column <= inverted_grid_column;
     inverted_product_tap <= inverted_grid_tap;
-    inverted_product_high <= inverted_grid * inverted_grid_weight[10:5];
-    inverted_product_low <= inverted_grid * inverted_grid_weight[4:0];
+    inverted_product_high <= 22'(inverted_grid) * 22'(inverted_grid_weight[10:5]);
+    inverted_product_low <= 21'(inverted_grid) * 21'(inverted_grid_weight[4:0]);
     inverted_term_column <= inverted_product_column;
     inverted_term_tap <= inverted_product_tap;
     inverted_term <= term_of(inverted_product_high, inverted_product_low, inverted_product_tap);
@@ -449,14 +470,22 @@ module lane_engine_proof (
   logic [21:0] stage0_coefficient;
   logic        stage0_valid;
   logic [3:0]  window_index;
+  logic [4:0]  start_count;
+  logic signed [19:0] engine_total;
   logic [8:0]  stage0_col;
   logic [10:0] stage0_row;
   logic        reading;
 
   assign reading = stage0_valid && stage0_coefficient[5:4] != 2'd3;
 
+  // Follow one window column, chosen freely, so that the solver carries the values of one column and not twelve
+  (* anyconst *) logic [3:0] watched;
+
+  always @(posedge clk) assume (watched < 4'd12);
+
   // Open a lane-two row, or pass a low value, only 128 cycles after the last high value and 256 cycles
-  // after the last pass was armed. The line period rule gives the rows far more than that.
+  // after the last pass was armed. The line period rule gives the rows far more than that. A stripe start
+  // also finds no value in the lane's input or input register, as the stripe timing proof gives.
 `ifdef SHORT_GAP
   localparam int GAP = 16;
   localparam int SPACING = 16;
@@ -479,7 +508,7 @@ module lane_engine_proof (
   end
 
   always @(posedge clk) if (!rst) begin
-    if (stripe_start) assume (!started || quiet >= 9'd256);
+    if (stripe_start) assume ((!started || quiet >= 9'd256) && !in_valid && !stage0_valid);
     if (in_valid && (!high_input || !row_open)) assume (quiet >= 9'(GAP) && since_arm >= 9'(SPACING));
     if (high_input && row_open) assume (in_row == row_held);
     if (in_valid) assume (desc_width[3:0] == 4'd0 && 12'(in_col) * 12'd4 < 12'(desc_width));
@@ -532,23 +561,69 @@ module lane_engine_proof (
     end
   end
 
-  // Sum the terms of a column from the window and weights as they are now
-  function automatic signed [17:0] window_term(input [767:0] words, input [43:0] weights, input [3:0] column,
-                                               input [1:0] tap);
-    logic [15:0] grid;
-    logic [10:0] weight;
-    grid = window_word(words, column, tap);
-    weight = weight_word(weights, tap);
-    window_term = term_of(grid * weight[10:5], grid * weight[4:0], tap);
-  endfunction
+  // Select the watched column once, so that the checks below share one multiplexer
+  logic [63:0] watched_rows;
+  logic [15:0] watched_value;
+  logic [15:0] watched_mutant_value;
 
-  function automatic signed [19:0] window_sum(input [767:0] words, input [43:0] weights, input [3:0] column,
-                                              input [2:0] taps);
-    window_sum = 20'sd0;
-    for (int tap = 0; tap < 4; tap++) begin
-      if (3'(tap) < taps) window_sum = window_sum + 20'(window_term(words, weights, column, 2'(tap)));
+  always_comb begin
+    watched_rows = 64'd0;
+    watched_value = 16'd0;
+    watched_mutant_value = 16'd0;
+    for (int column = 0; column < 12; column++) begin
+      if (watched == 4'(column)) begin
+        watched_rows = window[64 * (11 - column) +: 64];
+        watched_value = column_value[16 * (11 - column) +: 16];
+        watched_mutant_value = inverted_value[16 * (11 - column) +: 16];
+      end
     end
-  endfunction
+  end
+
+  // Check the data only while the watched column holds the frozen rows and weights, free constants that can
+  // equal any state of the lane. Their products are free constants too, tied by the assumption below to every
+  // product an engine forms from the same factors. Each check then names one fixed sum in every cycle, and the
+  // solver never has to show that two multipliers agree on equal inputs. The proof holds for every choice of
+  // the constants, so it holds for the true products.
+  (* anyconst *) logic [63:0] frozen_rows;
+  (* anyconst *) logic [43:0] frozen_weights;
+  (* anyconst *) logic [87:0] frozen_highs;
+  (* anyconst *) logic [83:0] frozen_lows;
+  logic                       frozen;
+  logic [15:0]                frozen_grid [4];
+  logic [10:0]                frozen_weight [4];
+  logic [21:0]                frozen_high [4];
+  logic [20:0]                frozen_low [4];
+  logic signed [17:0]         frozen_term [4];
+  logic signed [19:0]         frozen_sum [5];
+
+  assign frozen = watched_rows == frozen_rows && engine_weight == frozen_weights;
+
+  always_comb begin
+    frozen_sum[0] = 20'sd0;
+    for (int tap = 0; tap < 4; tap++) begin
+      frozen_grid[tap] = 16'(frozen_rows >> (16 * (3 - tap)));
+      frozen_weight[tap] = weight_word(frozen_weights, 2'(tap));
+      frozen_high[tap] = 22'(frozen_highs >> (22 * (3 - tap)));
+      frozen_low[tap] = 21'(frozen_lows >> (21 * (3 - tap)));
+      frozen_term[tap] = term_of(frozen_high[tap], frozen_low[tap], 2'(tap));
+      frozen_sum[tap + 1] = frozen_sum[tap] + 20'(frozen_term[tap]);
+    end
+`ifdef WRONG_SUM
+    frozen_sum[4] = frozen_sum[3];
+`endif
+  end
+
+  // Give every product of the frozen factors the frozen product
+  always @(posedge clk) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      if (engine_grid == frozen_grid[tap] && engine_grid_weight == frozen_weight[tap])
+        assume (22'(engine_grid) * 22'(engine_grid_weight[10:5]) == frozen_high[tap]
+                && 21'(engine_grid) * 21'(engine_grid_weight[4:0]) == frozen_low[tap]);
+      if (inverted_grid == frozen_grid[tap] && inverted_grid_weight == frozen_weight[tap])
+        assume (22'(inverted_grid) * 22'(inverted_grid_weight[10:5]) == frozen_high[tap]
+                && 21'(inverted_grid) * 21'(inverted_grid_weight[4:0]) == frozen_low[tap]);
+    end
+  end
 
   // Track the position of the last term each engine summed
   logic [5:0] original_summed;
@@ -600,166 +675,262 @@ module lane_engine_proof (
     original_busy = {engine_column, engine_tap} < {window_columns, 2'd0};
     inverted_left = 7'({window_columns, 2'd0}) - 7'({inverted_column, inverted_tap});
     original_left = 7'({window_columns, 2'd0}) - 7'({engine_column, engine_tap});
-    settled = quiet >= 9'd3 && since_arm >= 9'(FETCH_BOUND);
-    unblocked = (quiet - 9'd3 < since_arm - 9'(FETCH_BOUND)) ? quiet - 9'd3 : since_arm - 9'(FETCH_BOUND);
+    settled = since_arm >= 9'(FETCH_BOUND);
+    unblocked = (released < since_arm - 9'(FETCH_BOUND)) ? released : since_arm - 9'(FETCH_BOUND);
   end
 
+  // Count the cycles since the open pass last held the engines back
+  logic [8:0] released;
+
+  always_ff @(posedge clk) begin
+    if (rst || !started || stripe_start || start_pending || arm_fill || arm_pass || !pass_done) begin
+      released <= 9'd0;
+    end else if (released != 9'h1ff) begin
+      released <= released + 9'd1;
+    end
+  end
+
+`ifndef SHORT_GAP
   // Hold the invariants in reset cycles too, since the reset edge marks the stale columns
   always @(posedge clk) begin
     // arm only on the first high value of a row
-    if (row_open) assert (13'(row_held) << 2 != engine_row_position);
+    if (row_open && !arm_pass) `CONTROL (13'(row_held) << 2 != engine_row_position);
     if (stage0_valid && (stage0_coefficient[5:4] == 2'd1 || stage0_coefficient[5:4] == 2'd2)) begin
-      assert (stage0_row == row_held);
-      if (row_open_late) assert (13'(stage0_row) << 2 != engine_row_position);
+      `CONTROL (stage0_row == row_held);
+      if (row_open_late) `CONTROL (13'(stage0_row) << 2 != engine_row_position);
     end
-    if (start_pending) assert (fetch_state == 3'd0 && !response_valid && !engine_active && !engine_grid_valid && !engine_product_valid && !engine_term_valid
+    if (start_pending) `CONTROL (fetch_state == 3'd0 && !response_valid && !engine_active && !engine_grid_valid && !engine_product_valid && !engine_term_valid
                                && !inverted_grid_valid && !inverted_product_valid && !inverted_term_valid);
-    if (!started) assert (since_arm == 9'd0);
-    if (started) assert (quiet <= since_arm + 9'd1 || since_arm == 9'h1ff);
-    if (started && !start_pending && fetch_left != 9'd0) assert (10'(since_arm) + 10'(fetch_left) <= 10'(FETCH_BOUND));
+    if (!started) `CONTROL (since_arm == 9'd0 && released == 9'd0 && !row_open && !row_open_late && !stage0_valid);
+    if (!started && !rst) `CONTROL (pass_done);
+    `CONTROL (released <= since_arm);
+    if (started && !start_pending)
+      `CONTROL (fetch_column <= window_columns && (!response_valid || response_column < window_columns));
+    if (start_pending) `CONTROL (since_arm == 9'd0 && released == 9'd0 && quiet == 9'd0 && pass_done && !row_open && !row_open_late
+                               && !stage0_valid && !high_input_late);
+    if (row_open_late || high_input_late) `CONTROL (quiet == 9'd0);
+    `CONTROL (high_input_late == (stage0_valid && (stage0_coefficient[5:4] == 2'd1 || stage0_coefficient[5:4] == 2'd2)));
+    if (high_input_late) `CONTROL (row_open == !stage0_coefficient[1]);
+    if (!high_input_late) `CONTROL (row_column_late == row_column && row_open_late == row_open);
+    if (started && !start_pending) `CONTROL (10'(released) + 10'd1 >= 10'((quiet < since_arm) ? quiet : since_arm));
+    if (started) `CONTROL (quiet <= since_arm + 9'd1 || since_arm == 9'h1ff);
+    if (started && !start_pending && fetch_left != 9'd0)
+      `CONTROL (10'(since_arm) + 10'(fetch_left) <= 10'(FETCH_BOUND));
 
     // nothing loaded before the first stripe, and nothing beyond the window
-    if (!started) assert (window_loaded == 12'd0 && {inverted_column, inverted_tap} == 6'd0);
-    if (start_pending) assert (inverted_tap == 2'd0 && (inverted_column >= 4'd12 || !window_loaded[inverted_column]));
+    if (!started) `CONTROL (window_loaded == 12'd0 && {inverted_column, inverted_tap} == 6'd0 && !response_valid);
+    if (start_pending) `CONTROL (inverted_tap == 2'd0 && (inverted_column >= 4'd12 || !window_loaded[inverted_column]));
     for (int column = 0; column < 12; column++) begin
-      if (started && !start_pending && window_loaded[column]) assert (4'(column) < window_columns);
+      if (started && !start_pending && window_loaded[column]) `CONTROL (4'(column) < window_columns);
     end
 
     // stripe constants of the descriptor, and columns counted by the taps in flight
-    if (started && !start_pending && !rst && !stripe_start) assert (stripe_phase == expected_phase && window_columns == expected_columns);
-    assert (engine_column == original_written + 4'(engine_grid_valid && engine_grid_tap == 2'd3)
+    if (started && !start_pending && !rst && !stripe_start)
+      `CONTROL (stripe_phase == expected_phase && window_columns == expected_columns);
+    if (start_pending) `CONTROL (start_count <= 5'd15);
+    if (started && start_pending && !rst && !stripe_start)
+      `CONTROL (stripe_phase == expected_phase && (start_count == 5'd15 || window_columns == expected_columns));
+    `CONTROL (engine_column == original_written + 4'(engine_grid_valid && engine_grid_tap == 2'd3)
             + 4'(engine_product_valid && engine_product_tap == 2'd3) + 4'(engine_term_valid && engine_term_tap == 2'd3));
-    assert (inverted_column == inverted_written + 4'(inverted_grid_valid && inverted_grid_tap == 2'd3)
+    `CONTROL (inverted_column == inverted_written + 4'(inverted_grid_valid && inverted_grid_tap == 2'd3)
             + 4'(inverted_product_valid && inverted_product_tap == 2'd3) + 4'(inverted_term_valid && inverted_term_tap == 2'd3));
 
     // rows and reads come only after the mutant has finished the fill
-    if (started && !start_pending && !inverted_busy) assert (filled);
-    if (start_pending || !started) assert (!filled);
-    if (row_open) assert (filled && started && !start_pending);
+    if (started && !start_pending && !inverted_busy && !inverted_grid_valid && !inverted_product_valid && !inverted_term_valid)
+      `CONTROL (filled);
+    if (start_pending || !started) `CONTROL (!filled);
+    if (row_open) `CONTROL (filled && started && !start_pending);
     if (stage0_valid && !(stage0_coefficient[5:4] != 2'd3 && stage0_coefficient[5] != stage0_coefficient[4] && row_open_late))
-      assert (settled && unblocked >= 9'd101);
-    if (stage0_valid && (stage0_coefficient[5:4] == 2'd1 || stage0_coefficient[5:4] == 2'd2)) assert (stage0_col == row_column);
-    if (!pass_done) assert (original_written <= pass_column && engine_column <= pass_column);
-    if (row_armed) assert (!pass_done);
-    if (row_open && !row_armed) assert (!inverted_busy && !original_busy && inverted_written == window_columns
+      `CONTROL (settled && unblocked >= 9'd101);
+    if (stage0_valid && (stage0_coefficient[5:4] == 2'd1 || stage0_coefficient[5:4] == 2'd2))
+      `CONTROL (stage0_col == row_column);
+    if (!pass_done) `CONTROL (original_written <= pass_column && engine_column <= pass_column);
+    if (row_armed && row_open) `CONTROL (!pass_done);
+    if (row_open && !row_armed) `CONTROL (!inverted_busy && !original_busy && inverted_written == window_columns
                                         && original_written == window_columns);
     if (stage0_valid && (stage0_coefficient[5:4] == 2'd1 || stage0_coefficient[5:4] == 2'd2) && row_open_late)
-      assert (stage0_col >= row_column_late && (pass_done || window_index >= pass_column));
+      `CONTROL (stage0_col >= row_column_late && (pass_done || window_index >= pass_column));
     for (int column = 0; column < 12; column++) begin
-      if (stale[column]) assert (4'(column) >= window_columns || !filled);
+      if (stale[column]) `CONTROL (4'(column) >= window_columns || !filled);
     end
 
     // the mutant trails the lane within the same pass
-    assert ({inverted_column, inverted_tap} <= {engine_column, engine_tap});
-    assert (inverted_written <= original_written);
+    `CONTROL ({inverted_column, inverted_tap} <= {engine_column, engine_tap});
+    `CONTROL (7'({inverted_column, inverted_tap}) - 7'(inverted_grid_valid) <= 7'({engine_column, engine_tap}) - 7'(engine_grid_valid));
+    `CONTROL (7'({inverted_column, inverted_tap}) - 7'(inverted_grid_valid) - 7'(inverted_product_valid)
+            <= 7'({engine_column, engine_tap}) - 7'(engine_grid_valid) - 7'(engine_product_valid));
+    `CONTROL (7'({inverted_column, inverted_tap}) - 7'(inverted_grid_valid) - 7'(inverted_product_valid) - 7'(inverted_term_valid)
+            <= 7'({engine_column, engine_tap}) - 7'(engine_grid_valid) - 7'(engine_product_valid) - 7'(engine_term_valid));
+    `CONTROL (inverted_written <= original_written);
     if (started && !start_pending) begin
-      assert (!inverted_busy || inverted_column < window_columns);
-      assert (inverted_column <= window_columns && engine_column <= window_columns);
-      if (!engine_active) assert (!original_busy);
-      if (engine_active) assert (original_busy);
+      `CONTROL (!inverted_busy || inverted_column < window_columns);
+      `CONTROL (inverted_column <= window_columns && engine_column <= window_columns);
+      if (!engine_active) `CONTROL (!original_busy);
+      if (engine_active) `CONTROL (original_busy);
     end
-    if (settled && inverted_busy) assert (10'(inverted_left) * 10'd2 + 10'(!inverted_active) + 10'(unblocked) <= 10'd97);
-    if (settled && original_busy) assert (10'(original_left) + 10'(unblocked) <= 10'd48);
-    if (settled && unblocked >= 9'd98) assert (!inverted_busy && !original_busy);
-    if (settled && unblocked >= 9'd99) assert (!inverted_grid_valid && !engine_grid_valid);
-    if (settled && unblocked >= 9'd100) assert (!inverted_product_valid && !engine_product_valid);
-    if (settled && unblocked >= 9'd101) assert (!inverted_term_valid && !engine_term_valid);
-    if (settled && unblocked >= 9'd101) assert (inverted_written == original_written);
+    if (settled && inverted_busy)
+      `CONTROL (10'(inverted_left) * 10'd2 + 10'(!inverted_active) + 10'(unblocked) <= 10'd97);
+    if (settled && original_busy) `CONTROL (10'(original_left) + 10'(unblocked) <= 10'd48);
+    if (settled && unblocked >= 9'd98) `CONTROL (!inverted_busy && !original_busy);
+    if (settled && unblocked >= 9'd99) `CONTROL (!inverted_grid_valid && !engine_grid_valid);
+    if (settled && unblocked >= 9'd100) `CONTROL (!inverted_product_valid && !engine_product_valid);
+    if (settled && unblocked >= 9'd101) `CONTROL (!inverted_term_valid && !engine_term_valid);
+    if (settled && unblocked >= 9'd101) `CONTROL (inverted_written == original_written);
 
     // written columns, counted and still loaded
-    assert (original_written <= window_columns && inverted_written <= window_columns);
+    if (!start_pending) `CONTROL (original_written <= window_columns && inverted_written <= window_columns);
     for (int column = 0; column < 12; column++) begin
-      if (4'(column) < original_written) assert (window_loaded[column]);
-      if (stale[column]) assert (4'(column) >= inverted_written);
+      if (4'(column) < original_written) `CONTROL (window_loaded[column]);
+      if (stale[column]) `CONTROL (4'(column) >= inverted_written);
     end
-    if (response_valid) assert (!window_loaded[response_column]);
-    if (response_valid) assert (response_final ? response_column + 4'd1 == fetch_column
+    if (response_valid) `CONTROL (!window_loaded[response_column]);
+    if (response_valid) `CONTROL (response_final ? response_column + 4'd1 == fetch_column
                                                : response_column == fetch_column && fetch_state == 3'd5);
     for (int column = 0; column < 12; column++) begin
       if ((fetch_state != 3'd0 || response_valid) && window_loaded[column])
-        assert (4'(column) + 4'(response_valid && response_final) < fetch_column);
+        `CONTROL (4'(column) + 4'(response_valid && response_final) < fetch_column);
     end
 
     // each stage holds the terms of the window and weights as they are now
-    if (engine_grid_valid) assert (window_loaded[engine_grid_column] && engine_grid_column < 4'd12
-                                   && engine_grid == window_word(window, engine_grid_column, engine_grid_tap)
-                                   && engine_grid_weight == weight_word(engine_weight, engine_grid_tap));
-    if (inverted_grid_valid) assert (window_loaded[inverted_grid_column] && inverted_grid_column < 4'd12
-                                     && inverted_grid == window_word(window, inverted_grid_column, inverted_grid_tap)
-                                     && inverted_grid_weight == weight_word(engine_weight, inverted_grid_tap));
-    if (engine_product_valid) assert (window_loaded[engine_product_column] && engine_product_column < 4'd12
-                                      && term_of(engine_product_high, engine_product_low, engine_product_tap)
-                                         == window_term(window, engine_weight, engine_product_column, engine_product_tap));
-    if (inverted_product_valid) assert (window_loaded[inverted_product_column] && inverted_product_column < 4'd12
-                                        && term_of(inverted_product_high, inverted_product_low, inverted_product_tap)
-                                           == window_term(window, engine_weight, inverted_product_column, inverted_product_tap));
-    if (engine_term_valid) assert (window_loaded[engine_term_column] && engine_term_column < 4'd12
-                                   && engine_term == window_term(window, engine_weight, engine_term_column, engine_term_tap));
-    if (inverted_term_valid) assert (window_loaded[inverted_term_column] && inverted_term_column < 4'd12
-                                     && inverted_term == window_term(window, engine_weight, inverted_term_column, inverted_term_tap));
-    if (engine_tap != 2'd0) assert (window_loaded[engine_column] && engine_column < 4'd12);
-    if (inverted_tap != 2'd0) assert (window_loaded[inverted_column] && inverted_column < 4'd12);
-    if (original_open) assert (original_summed[1:0] != 2'd3 && window_loaded[original_summed[5:2]] && original_summed[5:2] < 4'd12);
-    if (inverted_open) assert (inverted_summed[1:0] != 2'd3 && window_loaded[inverted_summed[5:2]] && inverted_summed[5:2] < 4'd12);
+    if (engine_grid_valid) `CONTROL (window_loaded[engine_grid_column] && engine_grid_column < 4'd12);
+    if (inverted_grid_valid) `CONTROL (window_loaded[inverted_grid_column] && inverted_grid_column < 4'd12);
+    if (engine_product_valid) `CONTROL (window_loaded[engine_product_column] && engine_product_column < 4'd12);
+    if (inverted_product_valid) `CONTROL (window_loaded[inverted_product_column] && inverted_product_column < 4'd12);
+    if (engine_term_valid) `CONTROL (window_loaded[engine_term_column] && engine_term_column < 4'd12);
+    if (inverted_term_valid) `CONTROL (window_loaded[inverted_term_column] && inverted_term_column < 4'd12);
+`ifndef CONTROL_ONLY
+    if (frozen && engine_grid_valid && engine_grid_column == watched)
+      `LANE_DATA (engine_grid == frozen_grid[engine_grid_tap] && engine_grid_weight == frozen_weight[engine_grid_tap]);
+    if (frozen && inverted_grid_valid && inverted_grid_column == watched)
+      `MUTANT_DATA (inverted_grid == frozen_grid[inverted_grid_tap]
+              && inverted_grid_weight == frozen_weight[inverted_grid_tap]);
+    if (frozen && engine_product_valid && engine_product_column == watched)
+      `LANE_DATA (term_of(engine_product_high, engine_product_low, engine_product_tap)
+              == frozen_term[engine_product_tap]);
+    if (frozen && inverted_product_valid && inverted_product_column == watched)
+      `MUTANT_DATA (term_of(inverted_product_high, inverted_product_low, inverted_product_tap)
+              == frozen_term[inverted_product_tap]);
+    if (frozen && engine_term_valid && engine_term_column == watched)
+      `LANE_DATA (engine_term == frozen_term[engine_term_tap]);
+    if (frozen && inverted_term_valid && inverted_term_column == watched)
+      `MUTANT_DATA (inverted_term == frozen_term[inverted_term_tap]);
+`endif
+    if (engine_tap != 2'd0) `CONTROL (window_loaded[engine_column] && engine_column < 4'd12);
+    if (inverted_tap != 2'd0) `CONTROL (window_loaded[inverted_column] && inverted_column < 4'd12);
     if (original_open)
-      assert (engine_sum == window_sum(window, engine_weight, original_summed[5:2], 3'(original_summed[1:0]) + 3'd1));
+      `CONTROL (original_summed[1:0] != 2'd3 && window_loaded[original_summed[5:2]] && original_summed[5:2] < 4'd12);
     if (inverted_open)
-      assert (inverted_sum == window_sum(window, engine_weight, inverted_summed[5:2], 3'(inverted_summed[1:0]) + 3'd1));
+      `CONTROL (inverted_summed[1:0] != 2'd3 && window_loaded[inverted_summed[5:2]] && inverted_summed[5:2] < 4'd12);
+`ifndef CONTROL_ONLY
+    if (frozen && original_open && original_summed[5:2] == watched)
+      `LANE_DATA (engine_sum == frozen_sum[3'(original_summed[1:0]) + 3'd1]);
+    if (frozen && inverted_open && inverted_summed[5:2] == watched)
+      `MUTANT_DATA (inverted_sum == frozen_sum[3'(inverted_summed[1:0]) + 3'd1]);
+`endif
 
     // taps of a column follow each other through the stages
-    if (engine_term_valid && engine_term_tap != 2'd0) assert ({engine_term_column, engine_term_tap} == original_summed + 6'd1);
-    if (inverted_term_valid && inverted_term_tap != 2'd0) assert ({inverted_term_column, inverted_term_tap} == inverted_summed + 6'd1);
+    if (engine_term_valid && engine_term_tap != 2'd0)
+      `CONTROL ({engine_term_column, engine_term_tap} == original_summed + 6'd1);
+    if (inverted_term_valid && inverted_term_tap != 2'd0)
+      `CONTROL ({inverted_term_column, inverted_term_tap} == inverted_summed + 6'd1);
     if (engine_product_valid && engine_product_tap != 2'd0)
-      assert ({engine_product_column, engine_product_tap} == (engine_term_valid ? {engine_term_column, engine_term_tap} : original_summed) + 6'd1);
+      `CONTROL ({engine_product_column, engine_product_tap} == (engine_term_valid ? {engine_term_column, engine_term_tap} : original_summed) + 6'd1);
     if (inverted_product_valid && inverted_product_tap != 2'd0)
-      assert ({inverted_product_column, inverted_product_tap} == (inverted_term_valid ? {inverted_term_column, inverted_term_tap} : inverted_summed) + 6'd1);
+      `CONTROL ({inverted_product_column, inverted_product_tap} == (inverted_term_valid ? {inverted_term_column, inverted_term_tap} : inverted_summed) + 6'd1);
 
     if (engine_grid_valid && engine_grid_tap != 2'd0)
-      assert ({engine_grid_column, engine_grid_tap} == (engine_product_valid ? {engine_product_column, engine_product_tap}
+      `CONTROL ({engine_grid_column, engine_grid_tap} == (engine_product_valid ? {engine_product_column, engine_product_tap}
               : engine_term_valid ? {engine_term_column, engine_term_tap} : original_summed) + 6'd1);
     if (inverted_grid_valid && inverted_grid_tap != 2'd0)
-      assert ({inverted_grid_column, inverted_grid_tap} == (inverted_product_valid ? {inverted_product_column, inverted_product_tap}
+      `CONTROL ({inverted_grid_column, inverted_grid_tap} == (inverted_product_valid ? {inverted_product_column, inverted_product_tap}
               : inverted_term_valid ? {inverted_term_column, inverted_term_tap} : inverted_summed) + 6'd1);
     if (engine_tap != 2'd0)
-      assert ({engine_column, engine_tap} == (engine_grid_valid ? {engine_grid_column, engine_grid_tap}
+      `CONTROL ({engine_column, engine_tap} == (engine_grid_valid ? {engine_grid_column, engine_grid_tap}
               : engine_product_valid ? {engine_product_column, engine_product_tap}
               : engine_term_valid ? {engine_term_column, engine_term_tap} : original_summed) + 6'd1);
     if (inverted_tap != 2'd0)
-      assert ({inverted_column, inverted_tap} == (inverted_grid_valid ? {inverted_grid_column, inverted_grid_tap}
+      `CONTROL ({inverted_column, inverted_tap} == (inverted_grid_valid ? {inverted_grid_column, inverted_grid_tap}
               : inverted_product_valid ? {inverted_product_column, inverted_product_tap}
               : inverted_term_valid ? {inverted_term_column, inverted_term_tap} : inverted_summed) + 6'd1);
 
+    // the earliest valid stage holds the tap issued last
+    if (engine_grid_valid || engine_product_valid || engine_term_valid)
+      `CONTROL ({engine_column, engine_tap} == (engine_grid_valid ? {engine_grid_column, engine_grid_tap}
+              : engine_product_valid ? {engine_product_column, engine_product_tap} : {engine_term_column, engine_term_tap}) + 6'd1);
+    if (engine_grid_valid && (engine_product_valid || engine_term_valid))
+      `CONTROL ({engine_grid_column, engine_grid_tap} == (engine_product_valid ? {engine_product_column, engine_product_tap}
+              : {engine_term_column, engine_term_tap}) + 6'd1);
+    if (engine_product_valid && engine_term_valid)
+      `CONTROL ({engine_product_column, engine_product_tap} == {engine_term_column, engine_term_tap} + 6'd1);
+    if (inverted_grid_valid || inverted_product_valid || inverted_term_valid)
+      `CONTROL ({inverted_column, inverted_tap} == (inverted_grid_valid ? {inverted_grid_column, inverted_grid_tap}
+              : inverted_product_valid ? {inverted_product_column, inverted_product_tap} : {inverted_term_column, inverted_term_tap}) + 6'd1);
+    if (inverted_grid_valid && inverted_term_valid)
+      `CONTROL ({inverted_grid_column, inverted_grid_tap} == {inverted_term_column, inverted_term_tap} + 6'd1);
+    `CONTROL (!(inverted_grid_valid && inverted_product_valid) && !(inverted_product_valid && inverted_term_valid));
+    if (inverted_grid_valid) `CONTROL (!inverted_active || inverted_column == window_columns);
+
     // the last tap of a column writes the next column of the count
-    if (engine_term_valid && engine_term_tap == 2'd3) assert (engine_term_column == original_written);
+    if (engine_term_valid && engine_term_tap == 2'd3) `CONTROL (engine_term_column == original_written);
     if (engine_product_valid && engine_product_tap == 2'd3)
-      assert (engine_product_column == original_written + 4'(engine_term_valid && engine_term_tap == 2'd3));
+      `CONTROL (engine_product_column == original_written + 4'(engine_term_valid && engine_term_tap == 2'd3));
     if (engine_grid_valid && engine_grid_tap == 2'd3)
-      assert (engine_grid_column == original_written + 4'(engine_term_valid && engine_term_tap == 2'd3)
+      `CONTROL (engine_grid_column == original_written + 4'(engine_term_valid && engine_term_tap == 2'd3)
               + 4'(engine_product_valid && engine_product_tap == 2'd3));
-    if (inverted_term_valid && inverted_term_tap == 2'd3) assert (inverted_term_column == inverted_written);
+    if (inverted_term_valid && inverted_term_tap == 2'd3) `CONTROL (inverted_term_column == inverted_written);
     if (inverted_product_valid && inverted_product_tap == 2'd3)
-      assert (inverted_product_column == inverted_written + 4'(inverted_term_valid && inverted_term_tap == 2'd3));
+      `CONTROL (inverted_product_column == inverted_written + 4'(inverted_term_valid && inverted_term_tap == 2'd3));
     if (inverted_grid_valid && inverted_grid_tap == 2'd3)
-      assert (inverted_grid_column == inverted_written + 4'(inverted_term_valid && inverted_term_tap == 2'd3)
+      `CONTROL (inverted_grid_column == inverted_written + 4'(inverted_term_valid && inverted_term_tap == 2'd3)
               + 4'(inverted_product_valid && inverted_product_tap == 2'd3));
 
-    // column values of the current pass
-    for (int column = 0; column < 12; column++) begin
-      if (4'(column) < original_written)
-        assert (value_word(column_value, 4'(column)) == saturated(window_sum(window, engine_weight, 4'(column), 3'd4)));
-      if (4'(column) < inverted_written)
-        assert (value_word(inverted_value, 4'(column)) == saturated(window_sum(window, engine_weight, 4'(column), 3'd4)));
-      if (4'(column) >= original_written && !stale[column])
-        assert (value_word(inverted_value, 4'(column)) == value_word(column_value, 4'(column)));
-    end
+`ifndef CONTROL_ONLY
+    // values of the watched column
+    if (frozen && watched < original_written)
+      `LANE_DATA (watched_value == saturated(frozen_sum[4]));
+    if (frozen && watched < inverted_written)
+      `MUTANT_DATA (watched_mutant_value == saturated(frozen_sum[4]));
+    if (frozen && engine_term_valid && engine_term_tap == 2'd3 && engine_term_column == watched)
+      `LANE_DATA (saturated(engine_total) == saturated(frozen_sum[4]));
+    if (frozen && inverted_term_valid && inverted_term_tap == 2'd3 && inverted_term_column == watched)
+      `MUTANT_DATA (saturated(inverted_total) == saturated(frozen_sum[4]));
+    if (watched >= original_written && !stale[watched])
+      `MATCH (watched_mutant_value == watched_value);
+`endif
   end
 
-  // Every value that reads the column values finds the same four in the lane and in the mutant
+`endif
+
+`ifdef CONTROL_ONLY
   always @(posedge clk) if (!rst && reading) begin
     for (int tap = 0; tap < 4; tap++) begin
-      assert (value_word(inverted_value, window_index + 4'(tap)) == value_word(column_value, window_index + 4'(tap)));
+      assert (!stale[window_index + 4'(tap)] && (window_index + 4'(tap) >= original_written || window_index + 4'(tap) < inverted_written));
     end
   end
+`else
+`ifdef VALUES_PROVED
+  // Take the values of the watched column as one free value a cycle. Tasks inverted_lane_values and
+  // inverted_mutant_values prove that every stored and every written value of the column equals one saturated
+  // sum of the current rows and weights, which this free value stands for.
+  (* anyseq *) logic [15:0] expected;
+
+  always @(posedge clk) begin
+    if (watched < original_written) assume (watched_value == expected);
+    if (watched < inverted_written) assume (watched_mutant_value == expected);
+    if (engine_term_valid && engine_term_tap == 2'd3 && engine_term_column == watched)
+      assume (saturated(engine_total) == expected);
+    if (inverted_term_valid && inverted_term_tap == 2'd3 && inverted_term_column == watched)
+      assume (saturated(inverted_total) == expected);
+  end
+
+`endif
+  // Every value that reads the watched column finds the same value in the lane and in the mutant
+  always @(posedge clk) if (!rst && reading) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      if (window_index + 4'(tap) == watched) `MATCH (watched_mutant_value == watched_value);
+    end
+  end
+`endif
 `endif
 `endif
 
