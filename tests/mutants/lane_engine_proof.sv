@@ -613,6 +613,11 @@ module lane_engine_proof (
 `endif
   end
 
+`ifdef WRONG_SUM
+  // Feed one fixed grid word, so that the bounded check of the control stays quick
+  always @(posedge clk) assume (fetch_data == {8{16'h4000}});
+`endif
+
   // Give every product of the frozen factors the frozen product
   always @(posedge clk) begin
     for (int tap = 0; tap < 4; tap++) begin
