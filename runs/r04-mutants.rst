@@ -163,10 +163,13 @@ The remaining assumptions are rules of the specification and of the interface, n
 =======  ===================================  ===========================================  ========================
 mutant   before                               now                                          control that fails
 =======  ===================================  ===========================================  ========================
-93       argued only                          argued, with measured margins; no test       ``rebuild_unmutated``,
-                                              kills it; its engine copy proved to be the   step 1
-                                              mutant (``inverted_rebuild``, 24 s), the
-                                              miter ``inverted_active`` not inductive
+93       argued only                          proved under two assumed row gaps, by        ``control_short_gap`` and
+                                              ``inverted_control`` (8 s),                  ``inverted_short_gap``
+                                              ``inverted_lane_values`` (15 s),             step 36, both
+                                              ``inverted_mutant_values`` (15 s) and        ``*_values_wrong_sum``
+                                              ``inverted_active`` (4 s), with the engine   steps 30 and 33,
+                                              copy ``inverted_rebuild`` (35 s)             ``rebuild_unmutated``
+                                                                                           step 1
 106      argued only                          proved, ``grid_valid_at_1`` (2 s) with       ``stripe_while_active``,
                                               ``engine_rests`` (3 s) and the input-order   step 31
                                               proofs
@@ -177,5 +180,26 @@ mutant   before                               now                               
 Mutant 93 makes the engine issue on every other cycle at most, and in the mutation check's netlist it stops at the first unloaded column after its last one (in a Verilator run of an RTL copy, the read of ``window_loaded`` beyond column 11 is undefined and the engine cycles on, which explains the generation check seen in the first addendum). The engine computes the same columns from the same window and weights, only later. It falls behind only on the last four columns of a pass, which follow the row's last value, and on the fill at a stripe start. A probe of the unmodified lane measured the least time from a column write to its first read: 217 cycles in ``workload`` and ``stripes``, 245 in ``grid_4k``, and 185 in a stream of 128 pixels at the least period of 160 cycles. The mutant loses about 17 cycles on those columns. Streams of three frames at widths 64 and 128 with a period of 160, 192 with 224, and 512 with 544 were run on the mutation check's own bench with ``+signoff_mutant=93``, and each passed, so none of them was added. Mutants 106 and 110 passed them too. An RTL copy of mutant 93 that reads ``window_loaded`` as the netlist does gave the same ``m_axis_tdata`` as the unmodified RTL in every cycle of ``workload``, ``stripes``, ``grid_4k`` and ``frames``, valid or not. A proof of 93 would compare column values between two lanes, which yosys can build with ``mutate -mode inv`` on ``$driver$engine_active``, and it would need the gap between a high row and the next low row, which the input-order proofs do not carry yet. The attempt at that proof follows.
 
 Mutant 93 was then tried by tool, and it stays open. ``lane_engine.sby`` builds the mutant's engine, its three pipeline stages and its own column values beside the unmodified lane, fed from the lane's window, weights, loaded flags and pass. Task ``inverted_rebuild`` proves (k-induction, depth 2, 24 s) that this copy follows the lane in every cycle once Yosys has inverted the output of the ``engine_active`` register for all its readers with ``mutate -mode inv``, which is how the mutation check builds the mutant. Against the unmutated lane, ``rebuild_unmutated`` fails at step 1. Task ``inverted_active`` compares the four column values that every HL, LH and HH value reads. It assumes the input order above, a width that is a multiple of 16 with every column inside it, and that a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles there, but the input-order proofs carry neither gap, so both would remain assumptions. With both cut to 16 cycles (``inverted_short_gap``), BMC finds a read at step 36 that gets the mutant's old column value, so a gap is needed. The invariants bound the fetch after an arm and the mutant's work left once the row has closed, and they tie every pipeline stage, the column sums and the written column values to the window and weights. k-induction at depth 3 still ends in a counterexample to induction, most recently on the count of columns the mutant has written when both engines stand at the same position, after 1 to 8 minutes a run, and the time ran out there. Both tasks stay in ``lane_engine.sby`` and ``tests/mutants/run`` does not run them. The script runs the copy and its control, and at bd0dc9e it printed ``30 passed, 0 failed`` in about 300 s.
+
+A second attempt proves mutant 93 equivalent at the ports, under the same assumptions. The miter is split into four tasks of ``lane_engine.sby``, each proved by k-induction at depth 2, and each task assumes only what an earlier one proves:
+
+==============================  ============================================================  ======
+task                            proves                                                        time
+==============================  ============================================================  ======
+``inverted_control``            where both engines stand, which columns each has written in   8 s
+                                the pass, and that a value reads only columns that both
+                                engines wrote in the pass or that neither has rewritten
+``inverted_lane_values``        every column value that the lane writes, or holds from the    15 s
+                                pass, is the saturated sum of the window and weights
+``inverted_mutant_values``      the same for the mutant's engine copy                         15 s
+``inverted_active``             every HL, LH and HH value reads the same four column values   4 s
+                                in the lane and in the mutant
+==============================  ============================================================  ======
+
+Three changes let the induction close. The control invariants were first proved without the data, where a run takes seconds, and the counterexamples to induction named what was missing: the mutant's pipeline running ahead of the lane's while both stand at the same position, and a count of free cycles that restarted on high values of a row that never armed the pass. Several invariants did not hold in every state that the assumptions allow (in the cycle of an arm, for a row of one value, and while a stripe start is pending), and were corrected. A value in the lane's input in the cycle of a stripe start is now excluded by assumption, since the stripe control keeps 320 cycles without a pixel before every stripe start and the lane sits 53 cycles behind it. Next, the data invariants follow one window column that the solver chooses freely, instead of all twelve. Last, they hold only while that column holds rows and weights equal to free constants, and the products of those factors are free constants too, tied by assumption to every product an engine forms from the same factors. Every earlier run had spent its time proving two multipliers equal on equal inputs, and with the constants no check needs that. The proof holds for every choice of the constants, so it holds for the true products. ``inverted_active`` then takes the watched column's value in each cycle as one free value, which the two value tasks imply.
+
+Every task has a control that must fail, and all of them fail. With the gaps cut to 16 cycles, ``control_short_gap`` and ``inverted_short_gap`` fail at step 36. With a sum that drops its last term, ``lane_values_wrong_sum`` and ``mutant_values_wrong_sum`` fail on the written value at steps 30 and 33. ``tests/mutants/run`` now runs all of them, and on the tests of commit 1309c12 it printed ``38 passed, 0 failed`` in 634 s.
+
+The two row gaps stay assumptions. The line-period rule gives about 192 and 320 cycles there, but no proof carries the gaps from the stripe control through both analysis levels, and that was not tried. Mutant 93 is therefore proved for lane two alone, under the proved input order and the two gaps.
 
 The bench, the cases and the RTL are unchanged. The sign-off still counts all six as survivors, because it has no list of proved mutants.
