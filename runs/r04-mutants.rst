@@ -164,11 +164,11 @@ The remaining assumptions are rules of the specification and of the interface, n
 mutant   before                               now                                          control that fails
 =======  ===================================  ===========================================  ========================
 93       argued only                          proved under two assumed row gaps, by        ``control_short_gap`` and
-                                              ``inverted_control`` (8 s),                  ``inverted_short_gap``
-                                              ``inverted_lane_values`` (15 s),             step 36, both
-                                              ``inverted_mutant_values`` (15 s) and        ``*_values_wrong_sum``
-                                              ``inverted_active`` (4 s), with the engine   steps 30 and 33,
-                                              copy ``inverted_rebuild`` (35 s)             ``rebuild_unmutated``
+                                              ``inverted_control`` (7 s),                  ``inverted_short_gap``
+                                              ``inverted_lane_values`` (21 s),             step 36, both
+                                              ``inverted_mutant_values`` (19 s) and        ``*_values_wrong_sum``
+                                              ``inverted_active`` (5 s), with the engine   steps 30 and 33,
+                                              copy ``inverted_rebuild`` (38 s)             ``rebuild_unmutated``
                                                                                            step 1
 106      argued only                          proved, ``grid_valid_at_1`` (2 s) with       ``stripe_while_active``,
                                               ``engine_rests`` (3 s) and the input-order   step 31
@@ -186,19 +186,19 @@ A second attempt proves mutant 93 equivalent at the ports, under the same assump
 ==============================  ============================================================  ======
 task                            proves                                                        time
 ==============================  ============================================================  ======
-``inverted_control``            where both engines stand, which columns each has written in   8 s
+``inverted_control``            where both engines stand, which columns each has written in   7 s
                                 the pass, and that a value reads only columns that both
                                 engines wrote in the pass or that neither has rewritten
-``inverted_lane_values``        every column value that the lane writes, or holds from the    15 s
+``inverted_lane_values``        every column value that the lane writes, or holds from the    21 s
                                 pass, is the saturated sum of the window and weights
-``inverted_mutant_values``      the same for the mutant's engine copy                         15 s
-``inverted_active``             every HL, LH and HH value reads the same four column values   4 s
+``inverted_mutant_values``      the same for the mutant's engine copy                         19 s
+``inverted_active``             every HL, LH and HH value reads the same four column values   5 s
                                 in the lane and in the mutant
 ==============================  ============================================================  ======
 
 Three changes let the induction close. The control invariants were first proved without the data, where a run takes seconds, and the counterexamples to induction named what was missing: the mutant's pipeline running ahead of the lane's while both stand at the same position, and a count of free cycles that restarted on high values of a row that never armed the pass. Several invariants did not hold in every state that the assumptions allow (in the cycle of an arm, for a row of one value, and while a stripe start is pending), and were corrected. A value in the lane's input in the cycle of a stripe start is now excluded by assumption, since the stripe control keeps 320 cycles without a pixel before every stripe start and the lane sits 53 cycles behind it. Next, the data invariants follow one window column that the solver chooses freely, instead of all twelve. Last, they hold only while that column holds rows and weights equal to free constants, and the products of those factors are free constants too, tied by assumption to every product an engine forms from the same factors. Every earlier run had spent its time proving two multipliers equal on equal inputs, and with the constants no check needs that. The proof holds for every choice of the constants, so it holds for the true products. ``inverted_active`` then takes the watched column's value in each cycle as one free value, which the two value tasks imply.
 
-Every task has a control that must fail, and all of them fail. With the gaps cut to 16 cycles, ``control_short_gap`` and ``inverted_short_gap`` fail at step 36. With a sum that drops its last term, ``lane_values_wrong_sum`` and ``mutant_values_wrong_sum`` fail on the written value at steps 30 and 33. ``tests/mutants/run`` now runs all of them, and on the tests of commit 1309c12 it printed ``38 passed, 0 failed`` in 634 s.
+Every task has a control that must fail, and all of them fail. With the gaps cut to 16 cycles, ``control_short_gap`` and ``inverted_short_gap`` fail at step 36, the second under the same assumptions as ``inverted_active``. With a sum that drops its last term, ``lane_values_wrong_sum`` and ``mutant_values_wrong_sum`` fail on the written value at steps 30 and 33. ``tests/mutants/run`` now runs all of them, and on the tests of commit 0b4bc59 it printed ``38 passed, 0 failed`` in 679 s.
 
 The two row gaps stay assumptions. The line-period rule gives about 192 and 320 cycles there, but no proof carries the gaps from the stripe control through both analysis levels, and that was not tried. Mutant 93 is therefore proved for lane two alone, under the proved input order and the two gaps.
 

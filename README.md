@@ -23,7 +23,7 @@ The RTL is frozen. Since run r08 it changed under the freeze twice, with the rea
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r12 at 2a93f4b |
 | power at SS on the workload | estimate | 79.3 mW, of which 41.3 mW in the SRAMs | r12 at 2a93f4b |
 | throughput of the sustained workload | 1000 pixels per 1000 cycles | 1000 | signoff `bench`, r11 at 7bfc34c |
-| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 80% (16 of 20); all six survivors are proved equivalent by `make prove-mutants`, 93 under two gaps of lane two's input rows that are assumed, not proved | r11 at 7bfc34c, the same survivors at ce53e9c; proofs at 1309c12 |
+| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 80% (16 of 20); all six survivors are proved equivalent by `make prove-mutants`, 93 under two gaps of lane two's input rows that are assumed, not proved | r11 at 7bfc34c, the same survivors at ce53e9c; proofs at 0b4bc59 |
 | outline | about 3:1, die at most 55,600 um2 | core 399.276 x 133.380 um (2.99:1), die 403.596 x 137.700 um (55,575 um2) | r11 at 7bfc34c |
 | starting utilization | 54% | 53.9% | r11 at 7bfc34c |
 | SLVT share | at most 28% of cells | 8.3% of 117,293 cells | r11 at 7bfc34c |
@@ -49,7 +49,7 @@ The sign-off command judges most targets. These scripts cover the rest, and `mak
 | `scripts/feed_points.py` | IR feed points on the 50 um bump grid, written into the sign-off configuration | 40 VDD and 38 VSS points; `make check-feed-points` holds the committed set to the power grid |
 | `scripts/check_handoff_layout.py`, `scripts/check_handoff_timing.tcl` | the LEF's outline and pins against the GDS, and the Liberty models' port arcs against the block's own timing at SS and FF (`make check-handoff`) | 3 of 3 on the views of r12 |
 | `scripts/clock_report.tcl` | insertion delay and skew of both clocks at the port registers, for the integration notes | run on r11's final database; the ECO of r12 adds no clock buffer |
-| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 38 of 38 at 1309c12 (mutants 14, 19, 93, 104, 106, 110) |
+| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 38 of 38 at 0b4bc59 (mutants 14, 19, 93, 104, 106, 110) |
 
 ## Release 1.0
 
