@@ -136,3 +136,13 @@ Each row is one run that decided something. Slack is at the slow corner (SS) in 
      - 0 beyond the stock classes
      - 117,392 placed
      - 53,255 core, 16,959 cells
+   * - `r13 <r13-release-rebuild.rst>`_
+     - ce53e9c, from a clean checkout
+     - GDS, views and the whole sign-off (222 minutes): SIGNOFF PASS, the same as r12
+     - +8.6 (extracted)
+     - 0
+     - +0.4
+     - 0
+     - 0 beyond the stock classes
+     - 109,096 synthesized, 117,392 placed
+     - 53,255 core, 16,959 cells

@@ -198,7 +198,7 @@ task                            proves                                          
 
 Three changes let the induction close. The control invariants were first proved without the data, where a run takes seconds, and the counterexamples to induction named what was missing: the mutant's pipeline running ahead of the lane's while both stand at the same position, and a count of free cycles that restarted on high values of a row that never armed the pass. Several invariants did not hold in every state that the assumptions allow (in the cycle of an arm, for a row of one value, and while a stripe start is pending), and were corrected. A value in the lane's input in the cycle of a stripe start is now excluded by assumption, since the stripe control keeps 320 cycles without a pixel before every stripe start and the lane sits 53 cycles behind it. Next, the data invariants follow one window column that the solver chooses freely, instead of all twelve. Last, they hold only while that column holds rows and weights equal to free constants, and the products of those factors are free constants too, tied by assumption to every product an engine forms from the same factors. Every earlier run had spent its time proving two multipliers equal on equal inputs, and with the constants no check needs that. The proof holds for every choice of the constants, so it holds for the true products. ``inverted_active`` then takes the watched column's value in each cycle as one free value, which the two value tasks imply.
 
-Every task has a control that must fail, and all of them fail. With the gaps cut to 16 cycles, ``control_short_gap`` and ``inverted_short_gap`` fail at step 36, the second under the same assumptions as ``inverted_active``. With a sum that drops its last term, ``lane_values_wrong_sum`` and ``mutant_values_wrong_sum`` fail on the written value at steps 30 and 33. ``tests/mutants/run`` now runs all of them, and on the tests of commit 0b4bc59 it printed ``38 passed, 0 failed`` in 679 s.
+Every task has a control that must fail, and all of them fail. With the gaps cut to 16 cycles, ``control_short_gap`` and ``inverted_short_gap`` fail at step 36, the second under the same assumptions as ``inverted_active``. With a sum that drops its last term, ``lane_values_wrong_sum`` and ``mutant_values_wrong_sum`` fail on the written value at steps 30 and 33. ``tests/mutants/run`` now runs all of them, and on the tests of commit d12ab36 it printed ``38 passed, 0 failed`` in 679 s.
 
 The two row gaps stay assumptions. The line-period rule gives about 192 and 320 cycles there, but no proof carries the gaps from the stripe control through both analysis levels, and that was not tried. Mutant 93 is therefore proved for lane two alone, under the proved input order and the two gaps.
 

@@ -4,34 +4,34 @@ Kuopio-NR is the region-adaptive wavelet luma denoiser of the camera SoC's ISP, 
 
 ![Routed layout: nine SRAMs along the north edge, signal wiring in the four channels below them](runs/kuopio_nr_routed.png)
 
-The picture is the routed design of run r11 (cell and SRAM outlines, signal wiring on M2 to M7, M9 supply straps). The placed design of run r11, with its cells coloured by unit, is in `runs/kuopio_nr_placed.png`.
+The picture is the routed design of run r13 (cell and SRAM outlines, signal wiring on M2 to M7, M9 supply straps). The placed design of run r13 (the same picture as that of run r11), with its cells coloured by unit, is in `runs/kuopio_nr_placed.png`.
 
 ## Status
 
-The sign-off gives **SIGNOFF PASS** for `kuopio_nr` (run r12 at commit 2a93f4b: 28 checks passed, none open), but one target of the specification is missed: lane two's input stage lies above the stage-slack window after three RTL attempts, so the design is **not signed off against every target**. Run r12 took the routed database of run r11 and ran the timing ECO, which now also repairs slew, finishing, the GDS, the hand-off views with their checks and the whole sign-off, in 119 minutes. Run r11 had rebuilt everything before it from a clean checkout with an empty build folder in one `make signoff` of 238 minutes and failed only on eight slew pins and two configuration gaps, which r12 closed. A rebuild from a clean checkout of the signed-off commit has not been run. The figures below come from run r12 unless the table names another run, and the run table and its records are in `runs/`.
+The sign-off gives **SIGNOFF PASS** for `kuopio_nr` in run r13, one `make signoff` of 222 minutes from a clean checkout of commit ce53e9c with an empty build folder (28 checks passed, none open), and `signoff run --release` on the same database passed too (29 checks, 64 minutes). One target of the specification is missed: lane two's input stage lies above the stage-slack window after three RTL attempts, so the design is **not signed off against every target**. Every project script passed in r13 except `stage_slack`, which holds that target. Run r13 reproduced run r12 exactly (the same netlist, DEF and sign-off figures), so the figures below are those of r13 unless the table names another run, and the run table and its records are in `runs/`.
 
 The RTL is frozen. Since run r08 it changed under the freeze twice, with the reason in each commit: the threshold lanes look up their horizontal weights ahead of the input register (stage slack), and four control registers got a reset (the four-state run of the r08 netlist read an SRAM at an unknown address).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| pixel clock, slow corner (SS, 0.63 V, 100 C), OCV 5%, setup uncertainty 28 ps | 943 ps | routed, extracted: setup WNS +8.6 ps, TNS 0, in every mode and corner | r12 at 2a93f4b |
-| hold at every corner, uncertainty 8 ps | met | +0.4 ps at the worst mode and corner | r12 at 2a93f4b |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met (8 pins were over in r11, repaired by the ECO) | r12 at 2a93f4b |
-| clock pin slew at TT | at most 60 ps | 52.7 ps | r12 at 2a93f4b |
-| static IR drop at SS, bumps on the 50 um grid | at most 3% a rail | 2.19% (13.8 mV) at a register file; an estimate, since the SRAMs have a typical view only | r12 at 2a93f4b |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes (44,140 in the stock classes on 115 of 574 windows, most of them the deck's long-edge M8 spacing between the grid's M8 lines) | r12 at 2a93f4b |
-| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r12 at 2a93f4b |
-| power at SS on the workload | estimate | 79.3 mW, of which 41.3 mW in the SRAMs | r12 at 2a93f4b |
-| throughput of the sustained workload | 1000 pixels per 1000 cycles | 1000 | signoff `bench`, r11 at 7bfc34c |
-| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 80% (16 of 20); all six survivors are proved equivalent by `make prove-mutants`, 93 under two gaps of lane two's input rows that are assumed, not proved | r11 at 7bfc34c, the same survivors at ce53e9c; proofs at 0b4bc59 |
-| outline | about 3:1, die at most 55,600 um2 | core 399.276 x 133.380 um (2.99:1), die 403.596 x 137.700 um (55,575 um2) | r11 at 7bfc34c |
-| starting utilization | 54% | 53.9% | r11 at 7bfc34c |
-| SLVT share | at most 28% of cells | 8.3% of 117,293 cells | r11 at 7bfc34c |
-| cells | about 50,000 planned, 100,000 as the specification's planned size | 109,096 after synthesis, 117,376 placed | r11 at 7bfc34c |
-| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | signoff `coverage`, r11 at 7bfc34c |
-| threshold path latency | at most 21 cycles | 10 cycles through each lane, input and output registers included | r11 at 7bfc34c |
-| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | 106 of 108 routed stages inside; lane one's stage 0 at 69.6 ps, lane two's stage 0 at 265.4 ps and stage 6 at 217.1 ps (three attempts, run r09) | r12 at 2a93f4b, open |
-| keep registers cloned from placed timing | each clone recorded | 7 registers cloned | r11 at 7bfc34c |
+| pixel clock, slow corner (SS, 0.63 V, 100 C), OCV 5%, setup uncertainty 28 ps | 943 ps | routed, extracted: setup WNS +8.6 ps, TNS 0, in every mode and corner | r13 at ce53e9c |
+| hold at every corner, uncertainty 8 ps | met | +0.4 ps at the worst mode and corner | r13 at ce53e9c |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met (8 pins were over in r11 and are repaired by the ECO) | r13 at ce53e9c |
+| clock pin slew at TT | at most 60 ps | 52.7 ps | r13 at ce53e9c |
+| static IR drop at SS, bumps on the 50 um grid | at most 3% a rail | 2.19% (13.8 mV) at a register file; an estimate, since the SRAMs have a typical view only | r13 at ce53e9c |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes (44,140 in the stock classes on 115 of 574 windows, most of them the deck's long-edge M8 spacing between the grid's M8 lines) | r13 at ce53e9c |
+| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r13 at ce53e9c |
+| power at SS on the workload | estimate | 79.3 mW, of which 41.3 mW in the SRAMs | r13 at ce53e9c |
+| throughput of the sustained workload | 1000 pixels per 1000 cycles | 1000 | signoff `bench`, r13 at ce53e9c |
+| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 80% (16 of 20); all six survivors are proved equivalent by `make prove-mutants`, 93 under two gaps of lane two's input rows that are assumed, not proved | r13 at ce53e9c; proofs at d12ab36 |
+| outline | about 3:1, die at most 55,600 um2 | core 399.276 x 133.380 um (2.99:1), die 403.596 x 137.700 um (55,575 um2) | r13 at ce53e9c |
+| starting utilization | 54% | 53.9% | r13 at ce53e9c |
+| SLVT share | at most 28% of cells | 8.3% of 117,309 cells | r13 at ce53e9c |
+| cells | about 50,000 planned, 100,000 as the specification's planned size | 109,096 after synthesis, 117,392 placed | r13 at ce53e9c |
+| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | signoff `coverage`, r13 at ce53e9c |
+| threshold path latency | at most 21 cycles | 10 cycles through each lane, input and output registers included | r13 at ce53e9c |
+| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | 106 of 108 routed stages inside; lane one's stage 0 at 69.6 ps, lane two's stage 0 at 265.4 ps and stage 6 at 217.1 ps (three attempts, run r09) | r13 at ce53e9c, open |
+| keep registers cloned from placed timing | each clone recorded | 7 registers cloned | r13 at ce53e9c |
 
 `bash .ci/run` passed 4 of 4 steps from a clean clone with an empty home in 13.8 minutes at commit fa7b416. The design is one flat level with no hierarchy, so no flat-timing script is needed.
 
@@ -39,7 +39,7 @@ The RTL is frozen. Since run r08 it changed under the freeze twice, with the rea
 
 The sign-off command judges most targets. These scripts cover the rest, and `make signoff` runs them after the whole sign-off. Each prints its progress and fails when it cannot run.
 
-| script | what it checks | latest result (run r12, final design) |
+| script | what it checks | latest result (run r13, final design) |
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization, outline, SRAM row and orientation, keep-outs, pin sides, routing layers, supply straps, scan flops, SLVT share | 20 of 20 |
 | `scripts/stage_slack.tcl` | worst setup slack of each stage of the lanes and lifting filters at SS, with the storage list | 106 of 108 stages in the window; lane two's stages 0 and 6 above it |
@@ -47,13 +47,13 @@ The sign-off command judges most targets. These scripts cover the rest, and `mak
 | `scripts/xcheck` | four-state Icarus run in which no control output and no SRAM enable, write enable or enabled address is unknown after reset | passes on the final netlist (9 SRAMs, 11 ports); fails on the r08 netlist with 7 pins |
 | `scripts/scan_shift` | shift through every scan chain of a netlist | 16 of 16 chains on the final netlist |
 | `scripts/feed_points.py` | IR feed points on the 50 um bump grid, written into the sign-off configuration | 40 VDD and 38 VSS points; `make check-feed-points` holds the committed set to the power grid |
-| `scripts/check_handoff_layout.py`, `scripts/check_handoff_timing.tcl` | the LEF's outline and pins against the GDS, and the Liberty models' port arcs against the block's own timing at SS and FF (`make check-handoff`) | 3 of 3 on the views of r12 |
-| `scripts/clock_report.tcl` | insertion delay and skew of both clocks at the port registers, for the integration notes | run on r11's final database; the ECO of r12 adds no clock buffer |
-| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 38 of 38 at 0b4bc59 (mutants 14, 19, 93, 104, 106, 110) |
+| `scripts/check_handoff_layout.py`, `scripts/check_handoff_timing.tcl` | the LEF's outline and pins against the GDS, and the Liberty models' port arcs against the block's own timing at SS and FF (`make check-handoff`) | 3 of 3 on the views of r13 |
+| `scripts/clock_report.tcl` | insertion delay and skew of both clocks at the port registers, for the integration notes | run on r13's final database |
+| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 38 of 38 at d12ab36 (mutants 14, 19, 93, 104, 106, 110) |
 
 ## Release 1.0
 
-Release 1.0 is commit fa7b416. Its hand-off views are those of run r12 (`build/flow/handoff`, listed in `MANIFEST.txt`), which ran at commit 2a93f4b; the commits between them change documents and run records only. `make handoff` rebuilds every view from the release commit, and `make signoff` the whole design with them. The sign-off passes on that database, the stage-slack target of lane two is missed, and the views were built from r11's routing, not from one clean rebuild of the release commit. `signoff run --release` has not been run.
+Release 1.0 is commit ce53e9c. Its hand-off views are those of run r13 (`build/flow/handoff`, listed in `MANIFEST.txt`, every file of commit ce53e9c), built by one `make signoff` from a clean checkout of that commit with an empty build folder. `make handoff` rebuilds every view from the release commit, and `make signoff` the whole design with them and the sign-off. On that database the sign-off gave SIGNOFF PASS, and so did `signoff run signoff/kuopio_nr.toml --release`. The stage-slack target of lane two is missed and stays in `signoff/pending`. The commits after ce53e9c change the mutant proofs, the CI script and documents only.
 
 ## Known weaknesses
 
@@ -61,7 +61,7 @@ Release 1.0 is commit fa7b416. Its hand-off views are those of run r12 (`build/f
 - Hold at the chain links into `SI` and at the SRAM enables is repaired by the tree, global-routing and ECO stages, not at its cause: the stitcher links neighbouring flops whatever clock leaf they end up on, and the SRAM clock pins hang at the end of their own gate.
 - The proof of mutant 93 assumes two gaps in lane two's input: a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles, but no proof carries the gaps from the stripe control to the lane, and no test kills the mutant. The proofs of mutants 93, 106 and 110 hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
-- In run r11 the tree and global-routing stages read the SDC of 40a928f; the difference to 7bfc34c lies in shift-mode lines that those stages do not read. Run r12 reused them with `make -o cts -o grt`, so the signed-off database was not rebuilt in one run from a clean checkout.
+- Hold inside the block is met by +0.4 ps at FF, repaired by the ECO to that margin and no further.
 
 ## Using it
 
