@@ -33,7 +33,7 @@ The RTL is frozen. Since run r08 it changed under the freeze twice, with the rea
 | per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | 106 of 108 routed stages inside; lane one's stage 0 at 69.6 ps, lane two's stage 0 at 265.4 ps and stage 6 at 217.1 ps (three attempts, run r09) | r13 at ce53e9c, open |
 | keep registers cloned from placed timing | each clone recorded | 7 registers cloned | r13 at ce53e9c |
 
-`bash .ci/run` passed 4 of 4 steps from a clean clone with an empty home in 13.8 minutes at commit fa7b416. The design is one flat level with no hierarchy, so no flat-timing script is needed.
+`bash .ci/run` passed 5 of 5 steps from a clean clone with an empty home in 17.1 minutes at commit 8f413b9. The design is one flat level with no hierarchy, so no flat-timing script is needed.
 
 ## The project's own checks
 
@@ -53,13 +53,13 @@ The sign-off command judges most targets. These scripts cover the rest, and `mak
 
 ## Release 1.0
 
-Release 1.0 is commit ce53e9c. Its hand-off views are those of run r13 (`build/flow/handoff`, listed in `MANIFEST.txt`, every file of commit ce53e9c), built by one `make signoff` from a clean checkout of that commit with an empty build folder. `make handoff` rebuilds every view from the release commit, and `make signoff` the whole design with them and the sign-off. On that database the sign-off gave SIGNOFF PASS, and so did `signoff run signoff/kuopio_nr.toml --release`. The stage-slack target of lane two is missed and stays in `signoff/pending`. The commits after ce53e9c change the mutant proofs, the CI script and documents only.
+Release 1.0 is commit ce53e9c, tagged `release-1.0`. Its hand-off views are those of run r13 (`build/flow/handoff`, listed in `MANIFEST.txt`, every file of commit ce53e9c), built by one `make signoff` from a clean checkout of that commit with an empty build folder. `make handoff` rebuilds every view from the release commit, and `make signoff` the whole design with them and the sign-off. On that database the sign-off gave SIGNOFF PASS, and so did `signoff run signoff/kuopio_nr.toml --release`. The stage-slack target of lane two is missed and stays in `signoff/pending`. The commits after ce53e9c change the mutant proofs, the CI script and documents only.
 
 ## Known weaknesses
 
 - The grid's M8 lines stand 70 nm apart, under the deck's long-edge M8 spacing of up to 1 um. The sign-off counts that rule among the classes that stock blocks break, and the technology's own 40 nm is met (design review P2).
 - Hold at the chain links into `SI` and at the SRAM enables is repaired by the tree, global-routing and ECO stages, not at its cause: the stitcher links neighbouring flops whatever clock leaf they end up on, and the SRAM clock pins hang at the end of their own gate.
-- The proof of mutant 93 assumes two gaps in lane two's input: a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles, but no proof carries the gaps from the stripe control to the lane, and no test kills the mutant. The proofs of mutants 93, 106 and 110 hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require.
+- The proof of mutant 93 assumes two gaps in lane two's input: a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles, but no proof carries the gaps from the stripe control to the lane, and no test kills the mutant. It also assumes that no value stands in the lane's input at a stripe start, which rests on the stripe control's 320 quiet cycles and the lane's 53-cycle distance behind it, added up by reading. The proofs of mutants 93, 106 and 110 hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
 - Hold inside the block is met by +0.4 ps at FF, repaired by the ECO to that margin and no further.
 
