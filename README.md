@@ -61,7 +61,7 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`. Its hand-off views are thos
 - Hold at the chain links into `SI` and at the SRAM enables is repaired by the tree, global-routing and ECO stages, not at its cause: the stitcher links neighbouring flops whatever clock leaf they end up on, and the SRAM clock pins hang at the end of their own gate.
 - The proof of mutant 93 assumes two gaps in lane two's input: a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles, but no proof carries the gaps from the stripe control to the lane, and no test kills the mutant. It also assumes that no value stands in the lane's input at a stripe start, which rests on the stripe control's 320 quiet cycles and the lane's 53-cycle distance behind it, added up by reading. The proofs of mutants 93, 106 and 110 hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
-- Hold inside the block is met by +0.4 ps at FF, repaired by the ECO to that margin and no further.
+- Hold inside the block is met by only +0.4 ps at FF in the sign-off. The ECO repairs hold toward a 5 ps margin, but its own timing still read -4.8 ps at FF when it stopped, so the sign-off's figure rests on the difference between the two analyses.
 
 ## Using it
 
