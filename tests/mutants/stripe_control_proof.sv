@@ -23,6 +23,7 @@ module stripe_control_proof (
   logic        pix_first;
   logic        pix_last;
   logic        pix_first_row;
+  logic        busy;
   logic [11:0] desc_x_offset;
   logic [9:0]  desc_width;
 
@@ -56,7 +57,7 @@ module stripe_control_proof (
     .slot_start          (),
     .slot_index          (),
     .frame_start         (frame_start),
-    .busy                (),
+    .busy                (busy),
     .desc_x_offset       (desc_x_offset),
     .desc_width          (desc_width),
     .desc_core_start     (),
@@ -78,7 +79,10 @@ module stripe_control_proof (
   // Arm only frame heights and line periods that keep the rules of the stripe timing
   always @(posedge clk) if (shadow_armed) begin
     assume (shadow_frame_height >= 12'd16 && shadow_frame_height <= 12'd2176);
-`ifndef SHORT_PERIOD
+`ifdef PERIOD_BELOW_160
+    assume (shadow_width[3:0] == 4'd0 && shadow_width >= 10'd64 && shadow_line_period >= 13'(shadow_width) + 13'd32);
+`elsif SHORT_PERIOD
+`else
     assume (shadow_line_period >= 13'(shadow_width) + 13'd32 && shadow_line_period >= 13'd160);
 `endif
   end
@@ -101,7 +105,9 @@ module stripe_control_proof (
 
   // Check the rows, the held descriptor and the quiet before a stripe start
   always @(posedge clk) if (!rst) begin
+`ifndef TICKED
     assert (pixel_legal);
+`endif
     if (pix_valid) assert (started || stripe_start);
     assert (pix_valid || !(pix_first || pix_last || pix_first_row));
     if (pix_valid && !pix_first) assert (pix_last == (pixel_since_open == desc_width - 10'd2));
@@ -110,6 +116,32 @@ module stripe_control_proof (
     if (stripe_start) assert (!pixel_open && pixel_since_close >= 10'd320);
   end
 
+`ifdef TICKED
+  // Count the rows in ticks of the lifting filters' and lanes' clocks, which are gated by busy and the reset.
+  // The tasks of lift_delay.sby, lift_rows.sby and lane_gaps.sby count their own clock, so these are their cycles.
+  logic       ticked_legal;
+  logic       ticked_started;
+  logic [9:0] ticked_since_beat;
+  logic [9:0] ticked_since_open;
+  logic [9:0] ticked_since_close;
+  logic [9:0] ticked_since_start;
+
+  stripe_stream #(
+    .SPACING (1), .GAP (32), .PERIOD (160), .LENGTH (512), .DELAY (0), .QUIET (320), .SEPARATION (320),
+    .MARKED (1), .WIDTH_ROWS (1)
+  ) u_ticked (
+    .clk (clk), .rst (rst), .tick (busy || rst), .stripe_start (stripe_start), .width (desc_width),
+    .valid (pix_valid), .first (pix_first), .last (pix_last), .first_row (pix_first_row),
+    .open (), .started (ticked_started), .since_beat (ticked_since_beat), .since_open (ticked_since_open),
+    .since_close (ticked_since_close), .since_start (ticked_since_start), .legal (ticked_legal)
+  );
+
+  assign pixel_since_open = ticked_since_open;
+  assign pixel_since_close = ticked_since_close;
+
+  always @(posedge clk) if (!rst) assert (ticked_legal);
+
+`endif
 `ifndef SHORT_PERIOD
   // Tie the rows to the line counter, the slot counter and the limits latched at the stripe start
   logic        running;
@@ -147,6 +179,28 @@ module stripe_control_proof (
     end
     if (running && !real_line && !stripe_line) assert (!pixel_open);
   end
+
+`ifdef TICKED
+  // Carry the line period and the stripe spacing from one row start to the next
+  always @(posedge clk) if (!rst) begin
+    if (!pixel_open) assert (ticked_since_beat == ticked_since_close && ticked_since_open >= ticked_since_close);
+    assert (ticked_started == started);
+    if (ticked_started) assert (ticked_since_start >= ticked_since_open);
+    if (running && line_cycle >= 13'd2 && (real_line || stripe_line))
+      assert (13'(ticked_since_open) == ((line_cycle - 13'd2 > 13'h3ff) ? 13'h3ff : line_cycle - 13'd2));
+    if (running && ((line_cycle <= 13'd1 && slot != 13'd0) || !(real_line || stripe_line)))
+      assert (ticked_since_open == 10'h3ff || 14'(ticked_since_open) + 14'd1 >= 14'(line_cycle) + 14'(period_last));
+    if (running) assert (busy && line_pixels == (line_cycle <= 13'(width_last)));
+    if (running && slot == 13'd0 && line_cycle <= 13'(width_last) + 13'd1)
+      assert (ticked_since_close == 10'h3ff || 14'(ticked_since_close) >= 14'(line_cycle) + 14'd319);
+    if (running && (real_line || stripe_line) && line_cycle > 13'(width_last) + 13'd1)
+      assert (13'(ticked_since_close) == ((line_cycle - 13'(width_last) - 13'd2 > 13'h3ff) ? 13'h3ff
+                                          : line_cycle - 13'(width_last) - 13'd2));
+    if (running && slot != 13'd0 && (real_line || stripe_line) && line_cycle <= 13'(width_last) + 13'd1)
+      assert (ticked_since_close == 10'h3ff
+              || 14'(ticked_since_close) + 14'(width_last) + 14'd1 == 14'(line_cycle) + 14'(period_last));
+  end
+`endif
 
   // The blanking since the last row covers what is left of the line, saturation aside
   always @(posedge clk) if (!rst && running && pixel_since_close != 10'h3ff) begin
