@@ -20,7 +20,13 @@ module lift_rows_proof (
   logic       out_last;
   logic       out_first_row;
 
+`ifdef GAPS
+  logic [10:0] out_row;
+
+  knr_lift_v u_lift (.*, .mem_req (), .mem_we (), .mem_addr (), .mem_wdata (), .out_data (), .out_real ());
+`else
   knr_lift_v u_lift (.*, .mem_req (), .mem_we (), .mem_addr (), .mem_wdata (), .out_data (), .out_row (), .out_real ());
+`endif
 
   initial assume (rst);
 
@@ -51,15 +57,51 @@ module lift_rows_proof (
   logic input_open;
   logic input_legal;
 
+`ifdef GAPS
+  // Take the stream exactly as the link before proves it at its output: lift_delay.sby task full_gaps at level
+  // one, half_gaps at level two
+  (* anyseq *) logic stripe_start;
+  logic              input_started;
+  logic [9:0]        input_since_start;
+
+`ifdef LEVEL_ONE
+`ifdef SHORT_ROWS
+  stripe_stream #(
+    .SPACING (1), .GAP (8), .PERIOD (0), .LENGTH (512), .DELAY (12), .QUIET (308), .SEPARATION (320),
+    .MARKED (1), .WIDTH_ROWS (0)
+  ) u_input (
+`else
+  stripe_stream #(
+    .SPACING (1), .GAP (32), .PERIOD (160), .LENGTH (512), .DELAY (12), .QUIET (308), .SEPARATION (320),
+    .MARKED (1), .WIDTH_ROWS (1)
+  ) u_input (
+`endif
+`elsif SHORT_ROWS
+  stripe_stream #(
+    .SPACING (2), .GAP (8), .PERIOD (0), .LENGTH (256), .DELAY (1), .QUIET (276), .SEPARATION (320)
+  ) u_input (
+`else
+  stripe_stream #(
+    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (684), .QUIET (276), .SEPARATION (320)
+  ) u_input (
+`endif
+    .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
+    .valid (in_valid), .first (in_first), .last (in_last), .first_row (in_first_row),
+    .open (input_open), .started (input_started), .since_beat (), .since_open (), .since_close (),
+    .since_start (input_since_start), .legal (input_legal)
+  );
+`else
   row_stream #(.SPACING (INPUT_SPACING), .GAP (GAP), .LENGTH (512 / INPUT_SPACING)) u_input (
     .clk (clk), .rst (rst), .valid (in_valid), .first (in_first), .last (in_last), .first_row (in_first_row),
     .open (input_open), .legal (input_legal)
   );
+`endif
 
   always @(posedge clk) if (!rst) assume (input_legal);
 
 `ifdef LEVEL_ONE
   // Keep the flags on values and the rows to the stripe width, which changes only between rows
+`ifndef GAPS
   always @(posedge clk) if (!rst) begin
     assume (in_valid || !(in_first || in_last || in_first_row));
 `ifndef FREE_WIDTH
@@ -68,6 +110,7 @@ module lift_rows_proof (
     if (width != $past(width)) assume (!in_valid && !input_open && input_since_close >= 10'd16);
 `endif
   end
+`endif
 
   // Split LL1 to level two as the top level does
   logic ll1_valid;
@@ -86,10 +129,27 @@ module lift_rows_proof (
   logic [9:0] output_since_open;
   logic [9:0] output_since_close;
 
+`ifdef GAPS
+  // Check LL1 as lift_delay.sby task half_gaps takes it. The first LL1 row of a stripe comes from its fifth
+  // row, 12 + 4 * 160 + 9 ticks after the stripe start at least.
+  logic       output_started;
+  logic [9:0] output_since_beat;
+  logic [9:0] output_since_start;
+
+  stripe_stream #(
+    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (661), .QUIET (299), .SEPARATION (320)
+  ) u_output (
+    .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
+    .valid (ll1_valid), .first (ll1_first), .last (ll1_last), .first_row (ll1_first_row),
+    .open (output_open), .started (output_started), .since_beat (output_since_beat), .since_open (),
+    .since_close (), .since_start (output_since_start), .legal (output_legal)
+  );
+`else
   row_stream #(.SPACING (2), .GAP (24), .LENGTH (256)) u_output (
     .clk (clk), .rst (rst), .valid (ll1_valid), .first (ll1_first), .last (ll1_last), .first_row (ll1_first_row),
     .open (output_open), .legal (output_legal)
   );
+`endif
 
   always @(posedge clk) if (!rst) begin
     assert (output_legal);
@@ -97,6 +157,7 @@ module lift_rows_proof (
   end
 
 `ifndef FREE_WIDTH
+`ifndef SHORT_ROWS
   // Tie the open LL1 row to the input row and to the unit's column count
   always @(posedge clk) if (!rst && !output_open) assert (11'(output_since_close) + 11'd9 >= 11'(input_since_close));
 
@@ -106,6 +167,74 @@ module lift_rows_proof (
     assert (output_since_open + 10'd9 == input_since_open);
     assert (10'(column_count) == (input_since_open - 10'd8) >> 1);
   end
+`endif
+`endif
+
+`ifdef GAPS
+  // Probe the slot counter, connected by name after flattening
+  logic [11:0] slot_count;
+  logic        stripe_seen;
+
+`ifndef SHORT_ROWS
+  // Count the rows of the stripe up to the fifth, the first one that leaves LL1
+  logic [2:0] stripe_rows;
+
+  always_ff @(posedge clk) begin
+    if (rst || stripe_start) begin
+      stripe_rows <= 3'd0;
+    end else if (in_valid && in_first && stripe_rows != 3'd5) begin
+      stripe_rows <= stripe_rows + 3'd1;
+    end
+  end
+
+  function automatic logic at_least(input [9:0] count, input int bound);
+    at_least = count == 10'h3ff || 32'(count) >= bound;
+  endfunction
+
+  // Tie the LL1 row before to the rows since, with an odd row between any two LL1 rows
+  always @(posedge clk) if (!rst) begin
+    assert (output_started == input_started && output_since_start == input_since_start);
+    if (!output_open) assert (output_since_beat == output_since_close);
+    assert (row_odd == slot_count[0] && row_emit == (stripe_seen && slot_count >= 12'd4));
+    if (!input_started) assert (!input_open && input_since_open == 10'h3ff && input_since_close == 10'h3ff
+                                && output_since_open == 10'h3ff && output_since_close == 10'h3ff
+                                && !row_emit && stripe_rows == 3'd0);
+    if (input_started && input_since_start >= 10'd12) assert (stripe_rows != 3'd0);
+    if (stripe_rows != 3'd0) assert (stripe_seen && stripe_rows <= 3'd5);
+    if (stripe_rows == 3'd0 && input_started) assert (input_since_start < 10'd12);
+    if (stripe_rows != 3'd0 && stripe_rows != 3'd5) begin
+      assert (stripe_seen && slot_count == 12'(stripe_rows) - 12'd1);
+      assert (at_least(input_since_start, 32'(input_since_open) + 160 * 32'(stripe_rows) - 148));
+    end
+    if (stripe_rows == 3'd5) assert (at_least(input_since_start, 32'(input_since_open) + 652));
+    if (input_started && stripe_rows != 3'd5)
+      assert (!output_open && at_least(output_since_open, 32'(input_since_start) + 300)
+              && at_least(output_since_close, 32'(input_since_start) + 300));
+    if (input_open) assert (input_since_open < 10'd512 && input_since_close > input_since_open);
+    if (!input_open) assert (input_since_open >= input_since_close);
+    if (output_open) assert (output_since_open < 10'd512 && output_since_close > output_since_open);
+    if (!output_open) assert (output_since_open >= output_since_close);
+    if (!row_odd && row_emit && input_since_open >= 10'd9)
+      assert (output_since_open + 10'd9 == input_since_open
+              || (input_since_open == 10'h3ff && output_since_open >= 10'd1014));
+    if (!row_odd && row_emit && !input_open && input_since_close >= 10'd8)
+      assert (output_since_close + 10'd8 == input_since_close
+              || (input_since_close == 10'h3ff && output_since_close >= 10'd1015));
+    if ((row_odd || !row_emit) && input_open) begin
+      assert (at_least(output_since_close, 32'(input_since_open) + 24));
+      assert (at_least(output_since_close, 32'(input_since_close) - 8));
+    end
+    if ((row_odd || !row_emit) && !input_open)
+      assert (at_least(output_since_close, 32'(input_since_close) + 152));
+    if (row_odd || !row_emit) assert (at_least(output_since_open, 32'(input_since_open) + 151));
+    if (!row_odd && row_emit && input_open && input_since_open < 10'd9) begin
+      assert (at_least(output_since_close, 32'(input_since_open) + 184));
+      assert (at_least(output_since_open, 32'(input_since_open) + 311));
+    end
+    if (output_open && input_open) assert (at_least(output_since_close, 32'(input_since_close) + 152));
+    if (output_open && !input_open) assert (at_least(output_since_close, 32'(input_since_close) + 312));
+  end
+`endif
 `endif
 `else
   // Track the open high row at the lane's input, as the lane proof does
@@ -125,7 +254,83 @@ module lift_rows_proof (
     if (row_open) assert (input_open || input_since_close < 10'd9);
   end
 
+`ifdef GAPS
+  // Check the lane's input as lane_gaps.sby takes it. The lane reads first, last and first_row only with a
+  // value, and the unit raises first and last without one in rows it does not emit, so count them on values.
+  logic        lane_first;
+  logic        lane_last;
+  logic        lane_first_row;
+  logic        lane_legal;
+  logic        lane_open;
+  logic        lane_started;
+  logic [9:0]  lane_since_beat;
+  logic [9:0]  lane_since_open;
+  logic [9:0]  lane_since_close;
+  logic [9:0]  lane_since_start;
+  logic        kind_legal;
+  logic        kind_high;
+  logic [10:0] kind_row;
+  logic [10:0] row_index;
+
+  assign lane_first = out_valid && out_first;
+  assign lane_last = out_valid && out_last;
+  assign lane_first_row = out_valid && out_first_row;
+
+  stripe_stream #(
+    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (693), .QUIET (267), .SEPARATION (320)
+  ) u_lane_input (
+    .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
+    .valid (out_valid), .first (lane_first), .last (lane_last), .first_row (lane_first_row),
+    .open (lane_open), .started (lane_started), .since_beat (lane_since_beat), .since_open (lane_since_open),
+    .since_close (lane_since_close), .since_start (lane_since_start), .legal (lane_legal)
+  );
+
+  lane_rows u_kind (
+    .clk (clk), .valid (out_valid), .first (lane_first), .band (out_band), .row (out_row),
+    .row_high (kind_high), .row_number (kind_row), .legal (kind_legal)
+  );
+
+  function automatic logic at_least(input [9:0] count, input int bound);
+    at_least = count == 10'h3ff || 32'(count) >= bound;
+  endfunction
+
+  always @(posedge clk) if (!rst) assert (lane_legal && kind_legal);
+
+`ifndef SHORT_ROWS
+  // Tie each lane row to the input row of an emitted slot, nine ticks earlier
+  always @(posedge clk) if (!rst) begin
+    assert (lane_started == input_started && lane_since_start == input_since_start);
+    if (!lane_open) assert (lane_since_beat == lane_since_close && lane_since_open >= lane_since_close);
+    if (lane_open) assert (lane_since_open < 10'd512 && lane_since_close > lane_since_open);
+    if (input_open) assert (input_since_open < 10'd512 && input_since_close > input_since_open);
+    if (!input_open) assert (input_since_open >= input_since_close);
+    if (lane_open) assert ((input_open || input_since_close < 10'd9) && row_emit && input_since_open >= 10'd9
+                           && kind_high == row_odd && kind_row == row_index);
+    if (!input_started) assert (!input_open && input_since_open == 10'h3ff && input_since_close == 10'h3ff
+                                && lane_since_open == 10'h3ff && lane_since_close == 10'h3ff);
+    if (input_since_open < 10'd9) begin
+      assert (!lane_open && at_least(lane_since_open, 32'(input_since_open) + 311)
+              && at_least(lane_since_close, 32'(input_since_open) + 183)
+              && at_least(input_since_start, 32'(input_since_open) + 684));
+    end else if (row_emit) begin
+      assert (lane_since_open + 10'd9 == input_since_open
+              || (input_since_open == 10'h3ff && lane_since_open >= 10'd1014));
+    end else begin
+      assert (at_least(lane_since_open, 32'(input_since_open) + 311));
+    end
+    if (input_open && input_since_open >= 10'd9) assert (at_least(lane_since_close, 32'(input_since_close) - 9));
+    if (!input_open && input_since_close < 10'd9 && row_emit)
+      assert (at_least(lane_since_close, 32'(input_since_close) + 311));
+    if (!input_open && input_since_close >= 10'd9 && row_emit)
+      assert (lane_since_close + 10'd9 == input_since_close
+              || (input_since_close == 10'h3ff && lane_since_close >= 10'd1014));
+    if (!input_open && !row_emit) assert (at_least(lane_since_close, 32'(input_since_close) + 311));
+  end
+`endif
+`endif
+
 `ifndef SHORT_GAP
+`ifndef SHORT_ROWS
   // Tie the open row to the input row and to the unit's column tags
   logic [7:0] tag_valid;
   logic [7:0] tag_first;
@@ -136,6 +341,7 @@ module lift_rows_proof (
     assert (row_column <= column_count && 12'(column_count) * 12'd4 <= 12'(input_since_open));
     assert ((tag_valid & tag_first) == 8'd0);
   end
+`endif
 `endif
 `endif
 
