@@ -484,8 +484,8 @@ module lane_engine_proof (
   always @(posedge clk) assume (watched < 4'd12);
 
   // Open a lane-two row, or pass a low value, only 128 cycles after the last high value and 256 cycles
-  // after the last pass was armed. The line period rule gives the rows far more than that. A stripe start
-  // also finds no value in the lane's input or input register, as the stripe timing proof gives.
+  // after the last pass was armed. A stripe start also finds no value in the lane's input or input register.
+  // Task lane_input of lane_gaps.sby proves these from the stripe control on, with 191 and 318 cycles.
 `ifdef SHORT_GAP
   localparam int GAP = 16;
   localparam int SPACING = 16;
