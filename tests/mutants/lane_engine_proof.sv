@@ -485,7 +485,8 @@ module lane_engine_proof (
 
   // Open a lane-two row, or pass a low value, only 128 cycles after the last high value and 256 cycles
   // after the last pass was armed. A stripe start also finds no value in the lane's input or input register.
-  // Task lane_input of lane_gaps.sby proves these from the stripe control on, with 191 and 318 cycles.
+  // Task lane_input of lane_gaps.sby proves these from the stripe control on, with 191 and 318 cycles, and
+  // task level_two_gaps of lift_rows.sby the width and columns of the input.
 `ifdef SHORT_GAP
   localparam int GAP = 16;
   localparam int SPACING = 16;

@@ -89,7 +89,7 @@ module lift_delay_proof (
 
   stripe_stream #(
     .SPACING (ROW_SPACING), .GAP (ROW_GAP), .PERIOD (INPUT_PERIOD), .LENGTH (ROW_LENGTH), .DELAY (EARLIEST_ROW),
-    .QUIET (INPUT_QUIET), .SEPARATION (320), .MARKED (STRIPE_ROWS), .WIDTH_ROWS (STRIPE_ROWS)
+    .QUIET (INPUT_QUIET), .SEPARATION (320), .MARKED (STRIPE_ROWS), .WIDTH_ROWS (1)
   ) u_stream (
     .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
     .valid (in_valid), .first (in_first), .last (in_last), .first_row (in_first_row),
@@ -112,7 +112,7 @@ module lift_delay_proof (
   stripe_stream #(
     .SPACING (ROW_SPACING), .GAP (ROW_GAP), .PERIOD (ROW_PERIOD), .LENGTH (ROW_LENGTH),
     .DELAY (INPUT_DELAY + STAGES), .QUIET (INPUT_QUIET - STAGES), .SEPARATION (320),
-    .MARKED (STRIPE_ROWS), .WIDTH_ROWS (STRIPE_ROWS)
+    .MARKED (STRIPE_ROWS), .WIDTH_ROWS (1)
   ) u_delayed (
     .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
     .valid (out_valid), .first (out_first), .last (out_last), .first_row (out_first_row),

@@ -62,6 +62,7 @@ module lift_rows_proof (
   // one, half_gaps at level two
   (* anyseq *) logic stripe_start;
   logic              input_started;
+  logic [9:0]        input_since_beat;
   logic [9:0]        input_since_start;
 
 `ifdef LEVEL_ONE
@@ -82,12 +83,13 @@ module lift_rows_proof (
   ) u_input (
 `else
   stripe_stream #(
-    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (684), .QUIET (276), .SEPARATION (320)
+    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (684), .QUIET (276), .SEPARATION (320),
+    .WIDTH_ROWS (1)
   ) u_input (
 `endif
     .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
     .valid (in_valid), .first (in_first), .last (in_last), .first_row (in_first_row),
-    .open (input_open), .started (input_started), .since_beat (), .since_open (), .since_close (),
+    .open (input_open), .started (input_started), .since_beat (input_since_beat), .since_open (), .since_close (),
     .since_start (input_since_start), .legal (input_legal)
   );
 `else
@@ -109,6 +111,12 @@ module lift_rows_proof (
     if (in_valid && !in_first) assume (in_last == (input_since_open == width - 10'd2));
     if (width != $past(width)) assume (!in_valid && !input_open && input_since_close >= 10'd16);
 `endif
+  end
+`elsif SHORT_ROWS
+  // Keep the width to its rules, though the rows do not match it
+  always @(posedge clk) if (!rst) begin
+    assume (width[3:0] == 4'd0 && width >= 10'd64 && width <= 10'd512);
+    if (!stripe_start && !$past(rst)) assume (width == $past(width));
   end
 `endif
 
@@ -137,7 +145,8 @@ module lift_rows_proof (
   logic [9:0] output_since_start;
 
   stripe_stream #(
-    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (661), .QUIET (299), .SEPARATION (320)
+    .SPACING (2), .GAP (192), .PERIOD (320), .LENGTH (256), .DELAY (661), .QUIET (299), .SEPARATION (320),
+    .WIDTH_ROWS (1)
   ) u_output (
     .clk (clk), .rst (rst), .tick (1'b1), .stripe_start (stripe_start), .width (width),
     .valid (ll1_valid), .first (ll1_first), .last (ll1_last), .first_row (ll1_first_row),
@@ -294,7 +303,11 @@ module lift_rows_proof (
     at_least = count == 10'h3ff || 32'(count) >= bound;
   endfunction
 
-  always @(posedge clk) if (!rst) assert (lane_legal && kind_legal);
+  // Check the rows, and the width and columns as the inverted_* tasks of lane_engine.sby take them
+  always @(posedge clk) if (!rst) begin
+    assert (lane_legal && kind_legal);
+    if (out_valid) assert (width[3:0] == 4'd0 && 12'(out_col) * 12'd4 < 12'(width));
+  end
 
 `ifndef SHORT_ROWS
   // Tie each lane row to the input row of an emitted slot, nine ticks earlier
@@ -325,6 +338,12 @@ module lift_rows_proof (
       assert (lane_since_close + 10'd9 == input_since_close
               || (input_since_close == 10'h3ff && lane_since_close >= 10'd1014));
     if (!input_open && !row_emit) assert (at_least(lane_since_close, 32'(input_since_close) + 311));
+
+    // and its columns stay inside the stripe width
+    if (input_open) assert (12'(input_since_open) + 12'd3 <= 12'(width) && input_since_beat <= 10'd1
+                            && input_since_open[0] == input_since_beat[0]);
+    if (lane_open) assert (12'(lane_since_open) + 12'd3 <= 12'(width) && lane_since_open[0] == lane_since_beat[0]
+                           && 12'(column_count) * 12'd4 <= 12'(lane_since_open) + 12'd1);
   end
 `endif
 `endif

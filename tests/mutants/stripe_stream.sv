@@ -99,10 +99,10 @@ module stripe_stream #(
     if (stripe_start && (open || since_beat < 10'(QUIET) || since_close < 10'(QUIET))) legal = 1'b0;
     if (stripe_start && started && since_start < 10'(SEPARATION)) legal = 1'b0;
 
-    // rows of exactly the stripe width, which changes only with a stripe start
+    // rows of the stripe width at one value a pixel or every other pixel, the width changed by stripe starts
     if (WIDTH_ROWS) begin
       if (width[3:0] != 4'd0 || width < 10'd64 || width > 10'd512) legal = 1'b0;
-      if (valid && !first && last != (since_open == width - 10'd2)) legal = 1'b0;
+      if (valid && !first && last != (since_open == width - 10'(SPACING) - 10'd1)) legal = 1'b0;
       if (!rst && !reset_held && !stripe_start && width != width_held) legal = 1'b0;
     end
 
