@@ -160,7 +160,7 @@ signoff: handoff
 	echo "make signoff: $$failed of 8 steps failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	[ $$failed -eq 0 ]
 
-# Prove the surviving mutants equivalent where a proof exists, about four minutes
+# Prove the surviving mutants equivalent where a proof exists, about eight minutes
 prove-mutants:
 	bash tests/mutants/run build/mutant-proofs
 

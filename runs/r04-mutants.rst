@@ -203,3 +203,46 @@ Every task has a control that must fail, and all of them fail. With the gaps cut
 The two row gaps stay assumptions. The line-period rule gives about 192 and 320 cycles there, but no proof carries the gaps from the stripe control through both analysis levels, and that was not tried. Mutant 93 is therefore proved for lane two alone, under the proved input order and the two gaps.
 
 The bench, the cases and the RTL are unchanged. The sign-off still counts all six as survivors, because it has no list of proved mutants.
+
+Addendum: the row gaps of lane two's input
+------------------------------------------
+
+The proof of mutant 93 assumed three things about lane two's input that no proof carried from the design: a new row or a low value comes only 128 cycles after the last high value and 256 cycles after the last pass was armed, and a stripe start finds no value in the lane's input or its input register. All three are now proved from the stripe control on, on the unchanged RTL, by six new tasks with a control each. Each task assumes at its input exactly the rules that the task before it proves at its output. Both sides use one monitor, ``stripe_stream.sv``, with the same parameters, so the chain can be checked by reading the parameter lists.
+
+The monitor extends the row rules of ``row_stream.sv`` by a line period (a row opens and closes only so many ticks after the row before it) and by the stripe starts: no value before the first one, rows only so many ticks after one, and a stripe start only with no row open, after so many quiet ticks, and at a distance from the start before it. At the pixel stream it also holds every row to the committed width, which changes only with a stripe start, and it requires ``first_row`` on exactly the first row of each stripe.
+
+The monitor counts ticks of the clock of the unit it watches. The lifting filters and both lanes run on clocks gated by the stripe control's ``busy`` or the reset, so the stripe control's task counts only the cycles in which that enable is high, and it checks that every pixel and every stripe start falls on one of them. The other tasks count their own clock. The earlier argument that the gate closes only after the stripe control has stopped is therefore part of the proof now.
+
+==============================  ===============================================================  ======  =======================================
+task                            proves at the unit's output                                      time    control that fails
+==============================  ===============================================================  ======  =======================================
+``stripe_control line_gaps``    pixel rows of the committed width, opening and closing 160       4 s     ``line_gaps_below_160``, a period of
+                                ticks apart and 32 ticks after the row before, ``first_row``             ``W + 32`` below 160, step 100
+                                with every stripe start, 320 quiet ticks before a stripe start
+                                and 320 ticks between stripe starts
+``lift_delay full_gaps``        the same 12 ticks later: first row 12 ticks after the stripe     < 1 s   ``full_gaps_free_period``, input rows
+                                start, 308 quiet ticks before it                                         without the line period, step 109
+``lift_rows level_one_gaps``    LL1 rows of ``W / 2`` values open and close 320 ticks apart,     4 s     ``level_one_gaps_short_rows``, rows of
+                                open 192 ticks after the row before, the first 661 ticks after           any length 8 ticks apart, step 59
+                                a stripe start, 299 quiet ticks
+``lift_delay half_gaps``        the same 23 ticks later (684 and 276 ticks)                      1 s     ``half_gaps_early_rows``, LL1 rows one
+                                                                                                         tick after a stripe start, step 26
+``lift_rows level_two_gaps``    lane two's rows with the same timing 9 ticks later (693 and      1 s     ``level_two_gaps_short_rows``, rows 8
+                                267 ticks), each row in LH and HH or in LL and HL only, with             ticks apart from a stripe start,
+                                one row number, and every column inside the stripe width                 step 52
+``lane_gaps lane_input``        the three assumptions of the ``inverted_*`` tasks word for       < 1 s   ``lane_input_early_rows``, rows 32
+                                word, a high row that keeps its row number, and no value                 ticks after a stripe start, step 34
+                                before the first stripe start
+==============================  ===============================================================  ======  =======================================
+
+Two facts carry the gaps. An odd row of the pixel stream lies between any two LL1 rows, so the LL1 gap is 32 ticks of blanking plus one line period (192), whatever the width, and two line periods separate the LL1 row starts (320). In the lane, a high row arms the pass only with its first value, because all its values carry one row number and the arm moves the engine's row on. The counts of ``lane_engine_proof.sv`` then reach at least 191 and 318 cycles at every low value or new row, and 267 quiet cycles at every stripe start after the first, against the 128, 256 and 256 that the proof of mutant 93 needs. The task asserts these margins too.
+
+Every control fails in the monitor at the unit's output, except ``lane_input_early_rows``, which fails on the assumption of mutant 93 itself, with the quiet count and the count since the arm both at 15. The controls of the deeper links cut the row timing so that a row reaches the output in under 60 steps, because a bounded search from a reset needs more than 660 steps to reach the first LL1 row of a stripe. A control that only dropped the line period ran 15 minutes in ABC's BMC without a verdict and was stopped. The control of the stripe control and ``full_gaps_free_period`` use ABC's BMC, which reaches step 100 in about 35 s where yices took 11 minutes.
+
+The same task proves the other assumptions about stripe starts that lane two's proofs made: a stripe start finds no high row open and no high value in the input or its register (every task of ``lane_engine.sby`` that assumes the input order), no value comes before the first stripe start (the tasks with the fetch bound), and every later stripe start follows 256 quiet cycles (``grid_valid_at_1``). The last one had rested on adding up the stripe control's 320 quiet cycles and the 53-cycle latency by reading.
+
+``tests/mutants/run`` runs the twelve new tasks after the proof of mutant 93. On the tests of commit e473050 it printed ``50 passed, 0 failed`` in 435 s, and 537 s on an earlier run while the machine was busier. Four of the controls take 27 to 37 s each, most of it in bounded searches of 50 to 110 steps, and the other two about 2 s.
+
+The level-two analysis filter raises ``out_first`` and ``out_last`` without ``out_valid`` on the rows it does not emit (slots 0 to 3). The lane reads these flags only with a value, so the monitor of lane two's input counts them the same way. No other finding came up, and no proof found a counterexample in the design.
+
+The proof of mutant 93 also assumed that the width is a multiple of 16 and every column of lane two's input lies inside it (``4 * in_col < W``). Task ``level_two_gaps`` proves that as well, since the rows keep exactly ``W / 2`` values from the pixel stream on. What the proof still takes as given is that a lane-two fetch is granted in its third cycle at the latest, which rests on the grant logic of the grid unit as described above, and, as for mutants 106 and 110, the descriptor rules and the reset length.

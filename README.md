@@ -23,7 +23,7 @@ The RTL is frozen. Since run r08 it changed under the freeze twice, with the rea
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r13 at ce53e9c |
 | power at SS on the workload | estimate | 79.3 mW, of which 41.3 mW in the SRAMs | r13 at ce53e9c |
 | throughput of the sustained workload | 1000 pixels per 1000 cycles | 1000 | signoff `bench`, r13 at ce53e9c |
-| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 80% (16 of 20); all six survivors are proved equivalent by `make prove-mutants`, 93 under two gaps of lane two's input rows that are assumed, not proved | r13 at ce53e9c; proofs at d12ab36 |
+| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 80% (16 of 20); all six survivors are proved equivalent by `make prove-mutants` | r13 at ce53e9c; proofs at e473050 |
 | outline | about 3:1, die at most 55,600 um2 | core 399.276 x 133.380 um (2.99:1), die 403.596 x 137.700 um (55,575 um2) | r13 at ce53e9c |
 | starting utilization | 54% | 53.9% | r13 at ce53e9c |
 | SLVT share | at most 28% of cells | 8.3% of 117,309 cells | r13 at ce53e9c |
@@ -49,7 +49,7 @@ The sign-off command judges most targets. These scripts cover the rest, and `mak
 | `scripts/feed_points.py` | IR feed points on the 50 um bump grid, written into the sign-off configuration | 40 VDD and 38 VSS points; `make check-feed-points` holds the committed set to the power grid |
 | `scripts/check_handoff_layout.py`, `scripts/check_handoff_timing.tcl` | the LEF's outline and pins against the GDS, and the Liberty models' port arcs against the block's own timing at SS and FF (`make check-handoff`) | 3 of 3 on the views of r13 |
 | `scripts/clock_report.tcl` | insertion delay and skew of both clocks at the port registers, for the integration notes | run on r13's final database |
-| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 38 of 38 at d12ab36 (mutants 14, 19, 93, 104, 106, 110) |
+| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order and row gaps of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 50 of 50 at e473050 (mutants 14, 19, 93, 104, 106, 110) |
 
 ## Release 1.0
 
@@ -59,7 +59,7 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`. Its hand-off views are thos
 
 - The grid's M8 lines stand 70 nm apart, under the deck's long-edge M8 spacing of up to 1 um. The sign-off counts that rule among the classes that stock blocks break, and the technology's own 40 nm is met (design review P2).
 - Hold at the chain links into `SI` and at the SRAM enables is repaired by the tree, global-routing and ECO stages, not at its cause: the stitcher links neighbouring flops whatever clock leaf they end up on, and the SRAM clock pins hang at the end of their own gate.
-- The proof of mutant 93 assumes two gaps in lane two's input: a row opens, or a low value arrives, only 128 cycles after the last high value and 256 cycles after the last pass was armed. The line-period rule gives about 192 and 320 cycles, but no proof carries the gaps from the stripe control to the lane, and no test kills the mutant. It also assumes that no value stands in the lane's input at a stripe start, which rests on the stripe control's 320 quiet cycles and the lane's 53-cycle distance behind it, added up by reading. The proofs of mutants 93, 106 and 110 hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require.
+- No test kills mutants 93, 106 and 110, so they rest on their proofs. These hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require. The proofs of 93 and 106 take a fetch of lane two as granted by its third cycle, which rests on the grid unit's grant logic as read, not as proved. The row gaps and column bounds of lane two's input that the proof of 93 needs are proved from the stripe control on, counted in cycles of the gated unit clocks.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
 - Hold inside the block is met by only +0.4 ps at FF in the sign-off. The ECO repairs hold toward a 5 ps margin, but its own timing still read -4.8 ps at FF when it stopped, so the sign-off's figure rests on the difference between the two analyses.
 
@@ -75,7 +75,7 @@ You need the installed tools of the ASAP7 flow on your PATH: OpenROAD, Yosys (wi
 | `signoff run signoff/kuopio_nr.toml` | the whole sign-off, about 50 minutes |
 | `make signoff` | the whole design from the RTL through routing, the timing ECO, the GDS and the hand-off views, then the whole sign-off beside the scripts above (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), about four hours from a clean checkout |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/flow/handoff` with their manifest, and the checks of the views against each other |
-| `make prove-mutants` | the mutant equivalence proofs, about eleven minutes |
+| `make prove-mutants` | the mutant equivalence proofs, about eight minutes |
 
 Build results go to `build/`, which is never committed. Every flow stage is run again only when the content of one of its inputs changes.
 
