@@ -17,7 +17,7 @@ SDC := constraints/kuopio_nr.sdc
 export STAGE_DIR := $(BUILD)
 export TMPDIR := /tmp
 
-.PHONY: flow synth floorplan taps pdn scan place repair clone detail stitch cts grt route extract eco finish gds handoff report image image-routed check-floorplan check-feed-points early check-handoff prove-mutants signoff ci
+.PHONY: flow synth floorplan taps pdn scan place repair clone detail leaves stitch cts grt route extract eco finish gds handoff report image image-routed check-floorplan check-feed-points early check-handoff prove-mutants signoff ci
 
 flow: report image check-floorplan
 
@@ -57,13 +57,17 @@ detail: clone
 	$(STAMP) detail --inputs $(BUILD)/7_clone.odb $(COMMON) flow/detail.tcl \
 	  --outputs $(BUILD)/8_placed.odb $(BUILD)/8_placed.def --log $(BUILD)/detail.log -- $(OPENROAD) flow/detail.tcl
 
-stitch: detail
-	$(STAMP) stitch --inputs $(BUILD)/8_placed.odb $(COMMON) flow/scan_stitch.py \
+leaves: detail
+	$(STAMP) leaves --inputs $(BUILD)/8_placed.odb $(COMMON) flow/corners.tcl flow/pins.tcl flow/clocks.tcl flow/leaves.tcl \
+	  --outputs $(BUILD)/9_leaves.odb --log $(BUILD)/leaves.log -- $(OPENROAD) flow/leaves.tcl
+
+stitch: leaves
+	$(STAMP) stitch --inputs $(BUILD)/9_leaves.odb $(COMMON) flow/scan_stitch.py \
 	  --outputs $(BUILD)/9_stitched.odb $(BUILD)/scan_chains.json --log $(BUILD)/stitch.log -- \
-	  openroad -no_init -python -exit flow/scan_stitch.py 8_placed.odb 9_stitched.odb
+	  openroad -no_init -python -exit flow/scan_stitch.py 9_leaves.odb 9_stitched.odb
 
 cts: stitch
-	$(STAMP) cts --inputs $(BUILD)/9_stitched.odb $(COMMON) $(SDC) flow/corners.tcl flow/pins.tcl flow/cts.tcl \
+	$(STAMP) cts --inputs $(BUILD)/9_stitched.odb $(COMMON) $(SDC) flow/corners.tcl flow/clocks.tcl flow/cts.tcl \
 	  --outputs $(BUILD)/10_cts.odb --log $(BUILD)/cts.log -- $(OPENROAD) flow/cts.tcl
 
 grt: cts

@@ -272,7 +272,7 @@ Clocks, resets and test
 
 Each unit's clock is gated by a ``knr_clock_gate`` on its busy signal, and each SRAM's clock by the OR of its users' requests. Every clock gate of a domain is also enabled while that domain's synchronized reset is asserted, so a gated unit sees the reset.
 
-Every flop is a scan flop. The flow stitches 16 chains by location after global placement. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks, and no chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so the chains invert. Each clock gate's test enable is tied to ``scan_en``.
+Every flop is a scan flop. The flow stitches 16 chains after global placement, once each group of registers has its clock leaf driver (see Clock tree). A chain takes the flops of one leaf in a row, each time the nearest one left, and goes from leaf to leaf along its band, so that only the links between two leaves see clock skew. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks, and no chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so the chains invert. Each clock gate's test enable is tied to ``scan_en``.
 
 Floorplan
 ---------
@@ -350,7 +350,7 @@ The IR analysis feeds each rail from the SoC's bumps at the slow corner. The bum
 Clock tree
 ----------
 
-``clk_pix`` drives a trunk along the south strip with a tap into each channel. The SRAM clock pins hang on the register tree, not on a separate macro tree.
+``clk_pix`` drives a trunk along the south strip with a tap into each channel. Below each tap, every clock gate is copied for each group of up to 32 of its registers within 40 um, and ungated registers get a buffer for each such group; these leaf drivers are placed before the scan stitching. The SRAM clock pins hang on the register tree, not on a separate macro tree. An SRAM input holds for 50 ps at every corner, more than a register's clock-to-output at FF, so an SRAM clocked with the registers that write it misses hold on every input. Each SRAM's gate therefore moves up its channel's tree, one buffer level at a time, while its inputs miss hold by less than 10 ps of margin and as long as their setup slack keeps the repair's margin of 20 ps. The SRAM is then clocked ahead of its writing registers, and its read paths gain what its inputs lose.
 
 Sizing
 ------

@@ -13,7 +13,7 @@ FOLLOWED = ("BUF", "HB", "ICG")
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 
 stage_dir = os.environ["STAGE_DIR"]
-source_name, target_name = sys.argv[1:3] if len(sys.argv) > 2 else ("8_placed.odb", "9_stitched.odb")
+source_name, target_name = sys.argv[1:3] if len(sys.argv) > 2 else ("9_leaves.odb", "9_stitched.odb")
 tech = Tech()
 design = Design(tech)
 design.readDb(os.path.join(stage_dir, source_name))
@@ -125,6 +125,24 @@ for inst in flops:
     units[domains[inst.getName()]].append((x, y, members))
 
 
+# gather the units of each clock leaf
+# A link between flops of one leaf driver sees almost no clock skew, and one between two leaves
+# up to 50 ps, which missed hold on 814 links before repair in run r13, none of them within a leaf.
+# A chain therefore takes each leaf's flops in a row and changes leaf once per leaf.
+def leaf_groups(items):
+    leaves = {}
+    for item in items:
+        net = item[2][0].findITerm("CLK").getNet()
+        leaves.setdefault(net.getName(), []).append(item)
+    groups = []
+    for name in sorted(leaves):
+        members = leaves[name]
+        x = sum(item[0] for item in members) / len(members)
+        y = sum(item[1] for item in members) / len(members)
+        groups.append((x, y, [flop for item in members for flop in item[2]], members))
+    return groups
+
+
 def split_by_count(items, parts, key):
     items = sorted(items, key=key)
     total = sum(len(item[2]) for item in items)
@@ -158,8 +176,31 @@ def hairpin(items):
     return serpentine(upper, westward=True) + serpentine(lower, westward=False)
 
 
-chains = [(index, "clk_pix", band) for index, band in enumerate(split_by_count(units["clk_pix"], PIXEL_CHAINS, key=lambda item: item[1]))]
-chains.append((CSR_CHAIN, "clk_csr", units["clk_csr"]))
+# Walk a leaf's units from the one nearest the last point, always to the nearest unit left
+def walk(members, point):
+    left = list(members)
+    order = []
+    while left:
+        nearest = min(left, key=lambda item: (abs(item[0] - point[0]) + abs(item[1] - point[1]), item[2][0].getName()))
+        left.remove(nearest)
+        order.append(nearest)
+        point = (nearest[0], nearest[1])
+    return order
+
+
+def chain_order(band):
+    order = []
+    point = None
+    for group in hairpin(band):
+        members = walk(group[3], point if point is not None else (group[0], group[1]))
+        order += [flop for item in members for flop in item[2]]
+        point = (members[-1][0], members[-1][1])
+    return order
+
+
+chains = [(index, "clk_pix", band) for index, band in
+          enumerate(split_by_count(leaf_groups(units["clk_pix"]), PIXEL_CHAINS, key=lambda item: item[1]))]
+chains.append((CSR_CHAIN, "clk_csr", leaf_groups(units["clk_csr"])))
 
 # release the scan inputs from their tie
 tie_net = block.findNet("scan_tie_lo")
@@ -241,7 +282,7 @@ def tied_buffer_input(net):
 record = []
 removed_ties = 0
 for index, clock, band in chains:
-    order = [member for item in hairpin(band) for member in item[2]]
+    order = chain_order(band)
     if not order:
         fail(f"chain {index} is empty")
     if order[-1].getName() in second_of:

@@ -71,7 +71,7 @@ model = ["sim/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains by location after global placement"
+reason = "the flow swaps every flop for a scan flop and stitches the chains by clock leaf and location after global placement"
 
 # register port bits that no register field reaches
 [[allow]]
