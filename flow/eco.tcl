@@ -7,13 +7,16 @@ load_corners $stage_dir/11_route.odb
 set block [ord::get_db_block]
 file mkdir $stage_dir/reports
 
-# time the routed block with scan_en free, as the tree and routing stages repaired it
-read_tree_constraints
-
 # read the routed wires' parasitics
 # They are extracted in a session of their own: routed after extraction in one session, the
 # repair found 1.7 million violations and ran out of memory.
 read_wires $stage_dir/11_route.spef
+
+# time the routed block with scan_en free, as the tree and routing stages repaired it
+# The wires are read first, so that the port budgets take their reference register from the
+# extracted tree, as the sign-off does. Read the other way round in run r14, the ECO's own hold
+# slack was +2.0 ps at FF while the sign-off failed scan_in[2] into chain 2 at -6.2 ps.
+read_tree_constraints
 report_corners eco_before
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

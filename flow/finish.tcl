@@ -24,11 +24,11 @@ puts "saved $stage_dir/final.def and $stage_dir/final.v"
 # extract
 extract_wires $stage_dir/final.spef
 
-# time the routed block in the functional mode
+# time the routed block in the functional mode, wires first as in the ECO
+read_wires $stage_dir/final.spef
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-read_wires $stage_dir/final.spef
 report_corners final
 foreach corner {SS FF} {
   report_checks -path_delay [expr {$corner eq "SS" ? "max" : "min"}] -scenes $corner -group_path_count 5 -format end
