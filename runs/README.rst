@@ -146,3 +146,13 @@ Each row is one run that decided something. Slack is at the slow corner (SS) in 
      - 0 beyond the stock classes
      - 109,096 synthesized, 117,392 placed
      - 53,255 core, 16,959 cells
+   * - `r14 <r14-hold-at-cause.rst>`_
+     - a136492 from a clean checkout (184 minutes), then ed1a965 from the ECO on (88 minutes)
+     - GDS, views and the whole sign-off: SIGNOFF FAIL on hold at a136492 (-6.2 ps at FF, ``scan_in[2]``), SIGNOFF PASS at ed1a965
+     - +14.9 (extracted)
+     - 0
+     - +2.6
+     - 0
+     - 0 beyond the stock classes
+     - 109,096 synthesized, 113,642 placed
+     - 53,255 core, 16,689 cells
