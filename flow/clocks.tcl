@@ -1,6 +1,6 @@
-# Kuopio-NR clock tree helpers, shared by the leaf and tree stages
+# Kuopio-NR clock tree procedures
 
-# Set the globals that the helpers read, once the database is loaded
+# Set the globals that the procedures below read, once the database is loaded
 proc clock_globals {} {
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]

@@ -62,6 +62,7 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`. Its hand-off views are thos
 - No test kills mutants 93, 106 and 110, so they rest on their proofs. These hold for armed descriptors that keep the frame-height and line-period rules, and those of 106 and 110 for `rst_pix_n` held low for four cycles, as the specification and the interface require. The proofs of 93 and 106 take a fetch of lane two as granted by its third cycle, which rests on the grid unit's grant logic as read, not as proved. The row gaps and column bounds of lane two's input that the proof of 93 needs are proved from the stripe control on, counted in cycles of the gated unit clocks.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
 - Hold inside the block is met by +2.6 ps in the sign-off, below the ECO's 5 ps repair margin. The ECO's own timing read +2.6 ps at FF too once it took the sign-off's port budgets (r14).
+- The ECO and the finish report read the extracted wires before the constraints, as the sign-off does, so that the port budgets take the same reference register. The hand-off timing views, `check_handoff_timing.tcl`, `stage_slack.tcl` and `clock_report.tcl` still read the constraints first; this can only move port-budget paths, and whether it moves their figures was not checked.
 - Run r14's passing database comes from a clean checkout of a136492 through extraction and from ed1a965 for the ECO and later stages, in one build folder. No single run from a clean checkout of ed1a965 has been made, and `signoff --release` was not run on r14.
 
 ## Using it
