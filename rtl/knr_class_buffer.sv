@@ -73,16 +73,38 @@ module knr_class_buffer (
     end
   end
 
-  // Count the classes of the stripe and the rows freed
-  logic       stripe_open;
-  logic [8:0] receive_row;
-  logic [4:0] receive_col;
-  logic [8:0] freed_rows;
-  logic       store;
-  logic       row_end;
+  // Count the classes of the stripe and the rows freed. The classes that earlier stripes
+  // are still owed when a stripe starts are taken and discarded before its own.
+  logic        stripe_open;
+  logic [8:0]  receive_row;
+  logic [4:0]  receive_col;
+  logic [8:0]  freed_rows;
+  logic [13:0] stripe_classes;
+  logic [13:0] received;
+  logic [15:0] owed;
+  logic [15:0] owed_after;
+  logic [16:0] owed_next;
+  logic        discard;
+  logic        store;
+  logic        row_end;
 
-  assign store = taken && sync_state == SYNC_LOCKED && stripe_open && receive_row < block_rows;
+  assign discard = taken && sync_state == SYNC_LOCKED && owed != 16'd0;
+  assign store = taken && sync_state == SYNC_LOCKED && owed == 16'd0 && stripe_open && receive_row < block_rows;
   assign row_end = 6'(receive_col) == row_classes - 6'd1;
+  assign owed_after = discard ? owed - 16'd1 : owed;
+
+  // The descriptor of a new stripe reaches stripe_classes two cycles after stripe_start, so
+  // at stripe_start it still sizes the stripe that ends. The count saturates.
+  always_comb begin
+    owed_next = 17'(owed_after);
+    if (sync_state == SYNC_LOCKED && stripe_open) begin
+      owed_next = owed_next + 17'(stripe_classes) - 17'(received) - (store ? 17'd1 : 17'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_classes <= 14'(row_classes * block_rows);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,15 +112,21 @@ module knr_class_buffer (
       receive_row <= 9'd0;
       receive_col <= 5'd0;
       freed_rows <= 9'd0;
+      received <= 14'd0;
+      owed <= 16'd0;
     end else if (stripe_start) begin
       stripe_open <= 1'b1;
       receive_row <= 9'd0;
       receive_col <= 5'd0;
       freed_rows <= 9'd0;
+      received <= 14'd0;
+      owed <= owed_next[16] ? 16'hffff : owed_next[15:0];
     end else begin
+      owed <= owed_after;
       if (store) begin
         receive_col <= row_end ? 5'd0 : receive_col + 5'd1;
         receive_row <= row_end ? receive_row + 9'd1 : receive_row;
+        received <= received + 14'd1;
       end
       if (slot_start && slot_index[3:0] == 4'd12 && slot_index[11:4] != 8'd0) begin
         freed_rows <= {1'b0, slot_index[11:4]};
@@ -112,21 +140,39 @@ module knr_class_buffer (
   logic       ahead_row_end;
   logic       room;
 
+  // A class on its way is discarded while the count owed after this cycle is not zero.
+  logic        ahead_discard;
+  logic        ahead_store;
+
   always_comb begin
+    ahead_store = region_ready && owed_after == 16'd0;
+    ahead_discard = owed_after > (region_ready ? 16'd1 : 16'd0);
     next_row = (store && row_end) ? receive_row + 9'd1 : receive_row;
     ahead_row_end = store ? (row_classes == 6'd1 || 6'(receive_col) == row_classes - 6'd2)
                           : row_end;
-    ahead_row = (region_ready && ahead_row_end) ? next_row + 9'd1 : next_row;
-    room = ahead_row < block_rows && ahead_row < freed_rows + 9'(BUFFER_ROWS);
+    ahead_row = (ahead_store && ahead_row_end) ? next_row + 9'd1 : next_row;
+    room = ahead_discard || (ahead_row < block_rows && ahead_row < freed_rows + 9'(BUFFER_ROWS));
   end
 
-  // After a reset, discard classes up to one with region_user and keep that one
-  // waiting until a frame starts. A class is looked at only after two cycles with
+  // After a reset, discard classes up to one with region_user. That one belongs to the
+  // frame whose first stripe runs when it is seen, if that frame started after the reset,
+  // and else waits until a frame starts. A class is looked at only after two cycles with
   // region_ready low, when the registered copy shows what waits at the port.
   logic hunt_ready;
+  logic hunt_user;
+  logic first_stripe;
 
   always_comb begin
     hunt_ready = !region_ready && !ready_previous && region_valid && !region_user;
+    hunt_user = !region_ready && !ready_previous && region_valid && region_user;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_stripe <= 1'b0;
+    end else if (stripe_start) begin
+      first_stripe <= frame_start;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -137,8 +183,8 @@ module knr_class_buffer (
       case (sync_state)
         SYNC_HUNT: begin
           region_ready <= hunt_ready;
-          if (!region_ready && !ready_previous && region_valid && region_user) begin
-            sync_state <= SYNC_HOLD;
+          if (hunt_user) begin
+            sync_state <= (frame_start || (first_stripe && !stripe_start)) ? SYNC_LOCKED : SYNC_HOLD;
           end
         end
         SYNC_HOLD: begin
