@@ -27,12 +27,25 @@ set units {
 # stage numbers of each kind
 set stage_range {lane {0 9} lift_h {1 12} lift_v {1 10}}
 
+# Stages named by their pipeline step, with their sidebands. The lanes' column engine passes each
+# grid value on through operand, product, term and sum registers, one cycle each.
+set named_stages {
+  lane {
+    engine_grid {^engine_grid(_valid|_column|_tap|_weight)?$}
+    engine_product {^engine_product_(valid|column|tap|high|low)$}
+    engine_term {^engine_term(_valid|_column|_tap)?$}
+    engine_sum {^engine_sum$}
+  }
+  lift_h {}
+  lift_v {}
+}
+
 # Storage and control patterns match the register name inside its unit, bit indices removed.
 # The names are listed whole, so that a register named after a wire it only feeds matches nothing.
 set storage_patterns {
   lane {
-    {lane grid window, column values and engine}
-    {^(window|window_loaded|window_key|column_value|column_generation|previous_row_position|previous_valid|pass_done|pass_column|engine_(active|column|tap|generation|row_position|weight|sum|grid|grid_valid|grid_column|grid_tap|grid_weight|product_valid|product_column|product_tap|product_high|product_low|term|term_valid|term_column|term_tap))$}
+    {lane grid window, column values and row weights}
+    {^(window|window_loaded|window_key|column_value|column_generation|engine_weight)$}
     {stripe descriptor, register file}
     {^(stripe_phase|stripe_column|last_grid_column|last_grid_row|window_columns|local_(default_sigma|band_hl|band_lh|band_hh|grid_valid))$}
   }
@@ -43,7 +56,7 @@ set storage_patterns {
   }
 }
 set control_patterns {
-  lane {^(start_pending|start_count|fetch_(state|req|addr|column|grid_column|grid_row|base|word_last|offset|second_word)|response_(valid|final|column|mask|offset))$}
+  lane {^(start_pending|start_count|fetch_(state|req|addr|column|grid_column|grid_row|base|word_last|offset|second_word)|response_(valid|final|column|mask|offset)|engine_(active|column|tap|generation|row_position)|previous_(row_position|valid)|pass_(done|column))$}
   lift_h {^(phase|fresh|next_odd)$}
   lift_v {^(slot_count|stripe_seen|row_(odd|emit|real|first|index)|column_count|read_pending|write_address|level_two\.write_pending|(analysis|synthesis)\.u_datapath\.(row_odd|row_virtual|value_zero|alpha_enable|beta_enable|delta_enable|alpha_twice|p1_takes_s1|pair_zero|pair_one|pair_two|pair_before_last|pair_last))$}
 }
@@ -133,6 +146,17 @@ foreach cell $flops {
     continue
   }
 
+  set named ""
+  foreach {stage pattern} [dict get $named_stages $kind] {
+    if {[regexp $pattern $path]} { set named $stage ; break }
+  }
+  if {$named ne ""} {
+    set pin [$cell find_pin D]
+    set slack [get_property $pin slack_max]
+    lappend records [list $unit stage $named $slack $name]
+    continue
+  }
+
   set class ""
   foreach {label pattern} [dict get $storage_patterns $kind] {
     if {[regexp $pattern $path]} { set class [list storage $label] ; break }
@@ -165,13 +189,16 @@ foreach record $records {
 }
 
 puts ""
-puts [format "%-8s %5s %9s %11s  %-28s %s" unit stage registers "slack (ps)" result "worst endpoint"]
+puts [format "%-8s %14s %9s %11s  %-28s %s" unit stage registers "slack (ps)" result "worst endpoint"]
 foreach {unit kind} $units {
   lassign [dict get $stage_range $kind] first last
-  for {set stage $first} {$stage <= $last} {incr stage} {
+  set stages {}
+  for {set stage $first} {$stage <= $last} {incr stage} { lappend stages $stage }
+  lappend stages {*}[dict keys [dict get $named_stages $kind]]
+  foreach stage $stages {
     set key [list $unit $stage]
     if {![dict exists $stage_rows $key]} {
-      puts [format "%-8s %5d %9d %11s  %-28s" $unit $stage 0 - "FAIL no registers"]
+      puts [format "%-8s %14s %9d %11s  %-28s" $unit $stage 0 - "FAIL no registers"]
       incr failed
       continue
     }
@@ -190,7 +217,7 @@ foreach {unit kind} $units {
         }
         if {$open > 0} { append result ", $open unconstrained" }
       }
-      puts [format "%-8s %5d %9d %11s  %-28s %s" $unit $stage $count $shown $result $endpoint]
+      puts [format "%-8s %14s %9d %11s  %-28s %s" $unit $stage $count $shown $result $endpoint]
     }
     if {[string match PASS* $result]} { incr passed } else { incr failed }
   }
@@ -199,9 +226,10 @@ foreach {unit kind} $units {
 # Stage numbers outside the expected range mean a renamed or misread register.
 dict for {key row} $stage_rows {
   lassign $key unit stage
+  if {![string is integer -strict $stage]} continue
   lassign [dict get $stage_range [dict get $unit_kind $unit]] first last
   if {$stage < $first || $stage > $last} {
-    puts [format "%-8s %5d %9d %11s  %-28s" $unit $stage [dict get $row count] - "FAIL stage out of range"]
+    puts [format "%-8s %14s %9d %11s  %-28s" $unit $stage [dict get $row count] - "FAIL stage out of range"]
     incr failed
   }
 }
