@@ -156,7 +156,7 @@ The resets are asynchronous at the pin. Each path from a reset pin to its synchr
 Resets
 ------
 
-Each reset passes a two-stage synchronizer in its own domain and then resets that domain synchronously, so its clock must run while the reset is asserted. The reset takes effect at the ports within three cycles of its own clock after the pin falls, and it must be held low for at least four cycles of that clock.
+Each reset passes a two-stage synchronizer in its own domain and then resets that domain synchronously, so its clock must run while the reset is asserted. The reset takes effect at the ports within three cycles of its own clock after the pin falls and ends there within three cycles after the pin rises, and it must be held low for at least four cycles of that clock.
 
 At power-up you must assert both resets, and hold ``rst_pix_n`` low until ``rst_csr_n`` has been low for at least four cycles of ``clk_csr``. The register port's request powers up at a random level and only the register-port reset clears it, so a pixel domain that leaves reset first can take a spurious write with a random address and data. Later, either domain can be reset alone, in any order.
 
@@ -166,15 +166,15 @@ A reset of one domain alone affects only that domain's ports.
 reset              outcome at the ports
 =================  ===============================================================================
 ``rst_pix_n``      ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and ``region_ready`` go
-                   low. ``m_axis_tdata`` keeps its last value. After the reset the block drops
-                   input beats until one with ``s_axis_tuser`` high starts a frame, and drops
-                   classes until one with ``region_user`` high. The register file takes its reset
-                   values. A register request that arrives during the reset is acknowledged after
-                   it ends and acts on the reset register file.
-``rst_csr_n``      ``csr_ack`` goes low and the handshake returns to idle. ``csr_rdata`` keeps its
-                   last value, and the register file and the pixel ports are not touched. A write
-                   whose request had already reached the pixel domain takes effect. A request
-                   raised in the first cycle after the reset is served normally.
+                   low. ``m_axis_tdata`` is not defined while ``m_axis_tvalid`` is low. After the
+                   reset the block drops input beats until one with ``s_axis_tuser`` high starts a
+                   frame, and drops classes until one with ``region_user`` high. The register file
+                   takes its reset values. A register request that arrives during the reset is
+                   acknowledged after it ends and acts on the reset register file.
+``rst_csr_n``      ``csr_ack`` goes low and the handshake returns to idle. ``csr_rdata`` is valid
+                   only while ``csr_ack`` is high, and the register file and the pixel ports are
+                   not touched. A write whose request had already reached the pixel domain takes
+                   effect. A request raised in the first cycle after the reset is served normally.
 =================  ===============================================================================
 
 Test

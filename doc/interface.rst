@@ -41,7 +41,7 @@ port                dir  width  clock       meaning
 Pixel streams
 -------------
 
-Both pixel ports are AXI4-Stream without TREADY, in a narrower form than that protocol allows. Within a stripe, ``s_axis_tvalid`` is high for exactly ``W`` cycles a line, the lines start exactly ``P`` cycles apart, ``s_axis_tlast`` is high on the last pixel of each line, and ``s_axis_tuser`` is high on the first pixel of a frame only. The first pixel of a stripe is the first valid beat while the block is idle. You must leave at least ``(H + 26) * P`` cycles from the first pixel of one stripe to the first pixel of the next, which covers the stripe's tail. The specification gives the limits of ``W``, ``P`` and ``H``.
+Both pixel ports are AXI4-Stream without TREADY, in a narrower form than that protocol allows. Within a stripe, ``s_axis_tvalid`` is high for exactly ``W`` cycles a line, the lines start exactly ``P`` cycles apart, ``s_axis_tlast`` is high on the last pixel of each line, and ``s_axis_tuser`` is high on the first pixel of a frame only. The first pixel of a stripe is the first valid beat while the block is idle. You must leave at least ``(H + 26) * P`` cycles from the first pixel of one stripe to the first pixel of the next, which covers the stripe's tail. The specification gives the limits of ``W``, ``P`` and ``H``. A frame whose width or height differs from the frame before must follow a reset of the pixel domain.
 
 The output carries the same stripe, line for line, with the same ``W`` and ``P``. Output line ``j`` starts exactly ``24 * P + 125`` cycles after input line ``j`` started. ``m_axis_tvalid`` is high for the ``W`` pixels of a line, ``m_axis_tlast`` on the last of them, and ``m_axis_tuser`` on the first pixel of the first line of a stripe that began a frame.
 
@@ -62,7 +62,9 @@ valid beats after a reset of the pixel domain             dropped until a beat w
 Region classes
 --------------
 
-Classes use a valid/ready handshake on ``clk_pix``. The segmentation engine sends ``W / 16`` classes a block row, ``ceil(H / 16)`` block rows a stripe, in the order of the stripe's blocks, and raises ``region_user`` with the first class of each frame. The block accepts the classes of a stripe from its first pixel on, and holds up to four block rows. Block row ``b`` must be complete before slot ``16b + 4`` of the stripe starts, that is before input line ``16b + 4``. A late block row takes ``DEFAULT_CLASS`` for the whole stripe, its late classes are taken and discarded, and ``CLASS_UNDERRUN`` is set. While no stripe runs and no class is offered, ``region_ready`` keeps its value.
+Classes use a valid/ready handshake on ``clk_pix``. The segmentation engine sends ``W / 16`` classes a block row, ``ceil(H / 16)`` block rows a stripe, in the order of the stripe's blocks, and raises ``region_user`` with the first class of each frame. The block accepts the classes of a stripe from its first pixel on, and holds up to four block rows. The last class of block row ``b`` must be taken no later than the ``clk_pix`` edge that samples the first pixel of input line ``16b + 4``. A late block row takes ``DEFAULT_CLASS`` for the whole stripe, its late classes are taken and discarded, and ``CLASS_UNDERRUN`` is set. Classes that a stripe is still owed when the next stripe starts are taken and discarded before the next stripe's own. While no stripe runs and no class is offered, ``region_ready`` keeps its value.
+
+After a reset of the pixel domain, the block discards classes until one with ``region_user`` high arrives, and leaves that one waiting with ``region_ready`` low. If the first stripe of a frame that started after the reset is running, the class belongs to that frame and is taken within four cycles. This holds for a marked class on the port two cycles before the edge that samples the first pixel of that frame's next stripe. Otherwise the class waits for the next start of frame and is taken four cycles after its first pixel. Send no marked class of a frame that started before the reset.
 
 Register port
 -------------
@@ -72,31 +74,33 @@ The register port is a four-phase handshake on ``clk_csr``. You hold ``csr_we``,
 Registers
 ---------
 
-=====  =================  ====  ============  ===============================================================
-index  name               bits  reset         meaning
-=====  =================  ====  ============  ===============================================================
-0x00   ``ID``             31:0  0x4B4E5201    block identity, read only
-0x01   ``STATUS``         see   0             status, see below
-0x04   ``STRIPE_X``       11:0  0             x offset of the next stripe, a multiple of 16
-0x05   ``STRIPE_WIDTH``   9:0   64            width ``W`` of the next stripe
-0x06   ``CORE_COLUMNS``   11:0  0             first core column, frame coordinates
-                          27:16 64            end of the core, exclusive
-0x07   ``FRAME_SIZE``     11:0  64            frame width
-                          27:16 16            frame height ``H``
-0x08   ``LINE_PERIOD``    12:0  160           line period ``P``; a write arms the descriptor
-0x10   ``DEFAULT_SIGMA``  15:0  64            sigma without a valid grid, pixel units with 4 fractional bits
-0x11   ``FLAT_LIMIT``     23:0  2048          largest patch variance counted as flat
-0x12   ``DEFAULT_CLASS``  3:0   0             class of a block whose class is missing
-0x18   ``BAND_L1_HL``     15:0  194           band constant, level one HL, 10 fractional bits
-0x19   ``BAND_L1_LH``     15:0  194           band constant, level one LH
-0x1A   ``BAND_L1_HH``     15:0  249           band constant, level one HH
-0x1C   ``BAND_L2_HL``     15:0  153           band constant, level two HL
-0x1D   ``BAND_L2_LH``     15:0  153           band constant, level two LH
-0x1E   ``BAND_L2_HH``     15:0  215           band constant, level two HH
-0x20   ``CLASS_GAIN_0``   11:0  1024          gain of region class 0, 10 fractional bits
-...    ...                                    one register a class
-0x2F   ``CLASS_GAIN_15``  11:0  1024          gain of region class 15
-=====  =================  ====  ============  ===============================================================
+=====  =================  =====  ============  ===============================================================
+index  name               bits   reset         meaning
+=====  =================  =====  ============  ===============================================================
+0x00   ``ID``             31:0   0x4B4E5201    block identity, read only
+0x01   ``STATUS``         see    0             status, see below
+0x04   ``STRIPE_X``       11:0   0             x offset of the next stripe, a multiple of 16
+0x05   ``STRIPE_WIDTH``   9:0    64            width ``W`` of the next stripe
+0x06   ``CORE_COLUMNS``   11:0   0             first core column, frame coordinates
+                          27:16  64            end of the core, exclusive
+0x07   ``FRAME_SIZE``     11:0   64            frame width
+                          27:16  16            frame height ``H``
+0x08   ``LINE_PERIOD``    12:0   160           line period ``P``; a write arms the descriptor
+0x10   ``DEFAULT_SIGMA``  15:0   64            sigma without a valid grid, pixel units with 4 fractional bits
+0x11   ``FLAT_LIMIT``     23:0   2048          largest patch variance counted as flat
+0x12   ``DEFAULT_CLASS``  3:0    0             class of a block whose class is missing
+0x18   ``BAND_L1_HL``     15:0   194           band constant, level one HL, 10 fractional bits
+0x19   ``BAND_L1_LH``     15:0   194           band constant, level one LH
+0x1A   ``BAND_L1_HH``     15:0   249           band constant, level one HH
+0x1C   ``BAND_L2_HL``     15:0   153           band constant, level two HL
+0x1D   ``BAND_L2_LH``     15:0   153           band constant, level two LH
+0x1E   ``BAND_L2_HH``     15:0   215           band constant, level two HH
+0x20   ``CLASS_GAIN_0``   11:0   1024          gain of region class 0, 10 fractional bits
+...    ...                                     one register a class
+0x2F   ``CLASS_GAIN_15``  11:0   1024          gain of region class 15
+=====  =================  =====  ============  ===============================================================
+
+Bits that a register does not list (for example ``CORE_COLUMNS[15:12]`` and ``STATUS`` bit 7) read as zero, and writes to them are ignored.
 
 The ``STATUS`` bits 0 to 6 are sticky. A write of 1 to one of them clears it, and a write of 0 leaves it. Bits 8 to 11 are read only.
 
@@ -105,7 +109,8 @@ bit  name                set when
 ===  ==================  ===============================================================================
 0    ``COMMITTED``       an armed descriptor was committed at the first pixel of a stripe
 1    ``DESC_MISSING``    a stripe started with no armed descriptor and ran with the previous one
-2    ``DESC_ERR``        a committed descriptor broke a rule of the specification
+2    ``DESC_ERR``        a descriptor that breaks a rule of the specification was committed, and not again
+                         when a later stripe reuses it under ``DESC_MISSING``
 3    ``CADENCE_ERR``     an input beat broke the line cadence (see the pixel stream table)
 4    ``SOF_MISSING``     a frame's first stripe started without ``s_axis_tuser``
 5    ``CLASS_UNDERRUN``  a block row of classes was late
@@ -113,8 +118,8 @@ bit  name                set when
 8    ``GRID_VALID``      the lanes use the measured grid (clear after a reset of the pixel domain)
 9    ``BUSY``            a stripe is in progress, its tail included
 10   ``ARMED``           a descriptor is armed
-11   ``CLASS_SYNC``      high from a reset of the pixel domain until the first start of frame after a
-                         class with ``region_user`` arrived
+11   ``CLASS_SYNC``      high from a reset of the pixel domain until the block pairs a class with
+                         ``region_user`` with its frame
 ===  ==================  ===============================================================================
 
 Where requests meet
@@ -129,7 +134,9 @@ write to ``LINE_PERIOD`` in the same cycle as the first     the write arms the s
 pixel of a stripe                                           commit in that cycle takes the set as it was armed before
 other descriptor writes after ``LINE_PERIOD``, before the   they change the armed set, and the commit takes them
 commit
-a stripe starts with no armed set                           ``DESC_MISSING``; the previous committed set is used again
+a stripe starts with no armed set                           ``DESC_MISSING``; the previous committed set is used again,
+                                                            which after a reset of the pixel domain holds the descriptor
+                                                            registers' reset values
 threshold register write (``DEFAULT_SIGMA`` to              takes effect for the coefficients that reach the lanes after
 ``CLASS_GAIN_15``) during a stripe                          the acknowledge; which of a running stripe's coefficients see
                                                             the old value is not specified, so write them between frames
@@ -142,7 +149,7 @@ Resets
 
 A reset of one domain alone affects only that domain. No port accepts a transfer while the logic behind it is in reset.
 
-``rst_pix_n`` returns the whole pixel domain to its reset state. The register file takes its reset values, the status bits and the grid-valid bit clear, the stripe in progress is dropped, and ``m_axis_tvalid`` and ``region_ready`` go low. After the reset, the block drops input beats until one with ``s_axis_tuser`` high starts a frame, and it resynchronizes the class stream on ``region_user`` as the specification describes. A register request that arrives during the reset is acknowledged after the reset ends, and it acts on the reset register file. A read that the pixel domain served before the reset began returns the value from before the reset, even when ``csr_ack`` rises during the reset.
+``rst_pix_n`` returns the whole pixel domain to its reset state. The register file takes its reset values, the status bits and the grid-valid bit clear, the stripe in progress is dropped, and ``m_axis_tvalid`` and ``region_ready`` go low. The reset ends at the ports within three ``clk_pix`` cycles after ``rst_pix_n`` rises, and a stripe whose first pixel comes before then can be dropped. After the reset, the block drops input beats until one with ``s_axis_tuser`` high starts a frame, and it resynchronizes the class stream on ``region_user`` as the specification describes. A register request that arrives during the reset is acknowledged after the reset ends, and it acts on the reset register file. A read that the pixel domain served before the reset began returns the value from before the reset, even when ``csr_ack`` rises during the reset.
 
 ``rst_csr_n`` returns the handshake to idle with ``csr_ack`` low and leaves the register file as it is. A write whose request had already reached the pixel domain takes effect; the others do not. A request raised in the first cycle after the reset ends is served normally.
 

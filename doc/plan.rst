@@ -97,7 +97,7 @@ Threshold
 
 Each detail coefficient is shrunk against a threshold computed for its own position. A level-one coefficient at band row ``m`` and band column ``j`` sits at frame position ``x = x0 + 2j``, ``y = 2m``, and a level-two one at ``x = x0 + 4j``, ``y = 4m``, where ``x0`` is the stripe's x offset.
 
-1. Sigma is interpolated from the active noise grid by Catmull-Rom. With ``xq = x - 32`` and ``yq = y - 32``, the grid column ``c0 = xq >> 6`` and row ``r0 = yq >> 6`` (arithmetic shifts), and the phases are ``(xq & 63) >> 1`` and ``(yq & 63) >> 1``, from 0 to 31. Grid indices outside the grid are clamped to its edge.
+1. Sigma is interpolated from the active noise grid by Catmull-Rom. With ``xq = x - 32`` and ``yq = y - 32``, the grid column ``c0 = xq >> 6`` and row ``r0 = yq >> 6`` (arithmetic shifts), and the phases are ``(xq & 63) >> 1`` and ``(yq & 63) >> 1``, from 0 to 31. Grid indices are clamped to the frame's tiles, which form ``FW / 64`` columns and ``ceil(H / 64)`` rows for a frame of width ``FW``, a partial last row included.
 2. For each of the four columns ``c0-1`` to ``c0+2``, the four rows ``r0-1`` to ``r0+2`` are combined with the vertical weights, ``v = sat(R10(g0, w0) + R10(g1, w1) + R10(g2, w2) + R10(g3, w3))``. The four ``v`` are combined in the same way with the horizontal weights. A negative result is clamped to zero, because an undershoot of the curve between a flat and a noisy tile would otherwise give a negative threshold that amplifies the coefficient.
 3. While the grid-valid bit is clear, the interpolated sigma is replaced by ``DEFAULT_SIGMA``.
 4. The sigma is multiplied by the gain of the block's region class, ``g = sat(R10(sigma, GAIN[class]))``, and then by the constant of the level and band, ``T = sat(R10(g, BAND))``.
@@ -105,25 +105,25 @@ Each detail coefficient is shrunk against a threshold computed for its own posit
 
 The Catmull-Rom weight of tap ``i`` at phase ``p`` is ``floor(1024 * w_i(p / 32) + 1/2)`` with ``w0(t) = (-t^3 + 2t^2 - t) / 2``, ``w1(t) = (3t^3 - 5t^2 + 2) / 2``, ``w2(t) = (-3t^3 + 4t^2 + t) / 2`` and ``w3(t) = (t^3 - t^2) / 2``. The table is generated into ``rtl/knr_tables_pkg.sv`` by ``model/gen_tables.py``.
 
-Sigma is held in pixel units with four fractional bits. A band constant of ``128 * k * n`` gives a threshold of ``k`` times the band's noise, where ``n`` is the band's noise gain (the square root of the sum of squares of its impulse response). The reset values use ``k = 1.5``.
+Sigma values (``DEFAULT_SIGMA``, the tile levels and the grid) are unsigned 16-bit, in pixel units with four fractional bits, and ``sat()`` limits a result to the signed 16-bit range, -32768 to 32767. A band constant of ``128 * k * n`` gives a threshold of ``k`` times the band's noise, where ``n`` is the band's noise gain (the square root of the sum of squares of its impulse response). The reset values use ``k = 1.5``.
 
-========  =====  =====  =====
-level     HL     LH     HH
-========  =====  =====  =====
-noise gain, 1   1.011  1.011  1.299
-one       194    194    249
-noise gain, 2   0.798  0.798  1.119
-two       153    153    215
-========  =====  =====  =====
+===================  =====  =====  =====
+level                HL     LH     HH
+===================  =====  =====  =====
+one, noise gain      1.011  1.011  1.299
+one, band constant   194    194    249
+two, noise gain      0.798  0.798  1.119
+two, band constant   153    153    215
+===================  =====  =====  =====
 
 Statistics
 ----------
 
 The statistics unit measures the noise of every 64x64 tile in the stripe's core columns. Tiles and patches are aligned to the frame, not the stripe.
 
-For each 8x8 patch, the sums ``S1`` and ``S2`` of its pixels and of their squares give the variance ``v = (64 * S2 - S1 * S1) >> 12``. A patch is flat when ``v <= FLAT_LIMIT``. Each flat patch adds one to bin ``b(v)`` of its tile's 32-bin histogram, where ``b(0) = 0`` and otherwise, with ``e`` the position of the leading one of ``v`` and ``h`` the bit below it (zero when ``e = 0``), ``b(v) = min(31, 2e + h + 1)``. Bins are half an octave of variance wide.
+For each 8x8 patch, the sums ``S1`` and ``S2`` of its pixels and of their squares give the variance ``v = (64 * S2 - S1 * S1) >> 12``. A patch is flat when ``v <= FLAT_LIMIT``. Each flat patch adds one to bin ``b(v)`` of its tile's 32-bin histogram, where ``b(0) = 0`` and otherwise, with ``e`` the position of the leading one of ``v`` and ``h`` the bit below it (zero when ``e = 0``), ``b(v) = min(31, 2e + h + 1)``. The bins split each octave of variance at 1.5 times its lower edge.
 
-At the end of a tile row, the level of each tile is the first bin ``b`` at which ten times the count of bins 0 to ``b`` reaches the tile's total of flat patches, the 10th percentile, looked up as ``LEVEL[b]``. A tile without flat patches gets ``DEFAULT_SIGMA``. ``LEVEL[b]`` is ``floor(16 * (lo * hi) ^ (1/4) + 1/2)`` for the bin's variance edges ``lo`` and ``hi``, the sigma at the bin's geometric centre, and ``LEVEL[0] = 0``.
+At the end of a tile row, the level of each tile is the first bin ``b`` at which ten times the count of bins 0 to ``b`` reaches the tile's total of flat patches, the 10th percentile, looked up as ``LEVEL[b]``. A tile without flat patches gets ``DEFAULT_SIGMA``. ``LEVEL[b]`` is ``floor(16 * (lo * hi) ^ (1/4) + 1/2)`` for the variance edges ``lo = 2^e (2 + h) / 2`` and ``hi = 2^e (3 + h) / 2`` of bin ``b = 2e + h + 1``, the sigma at the bin's geometric centre, and ``LEVEL[0] = 0``.
 
 The sums of the current patch row are kept in ``u_patch_sums``, one word a patch (``S1`` in bits 17 to 0, ``S2`` in bits 47 to 18). The unit adds eight pixels in registers before each read-modify-write, and writes rather than adds on the first line of each patch row. The histograms of the current tile row fill one half of ``u_tile_hist`` (four words a tile, eight 8-bit counts a word) while the other half, holding the previous tile row, is searched and then cleared. After a reset both halves are cleared before the first tile row.
 
@@ -132,9 +132,9 @@ Noise grid
 
 The grid holds one sigma for each tile of the frame, at most 60 columns by 34 rows (3840 x 2176 pixels), in two buffers, ``u_grid0`` and ``u_grid1``. Value ``34c + r`` lies in word ``(34c + r) >> 3`` at bits ``16 * ((34c + r) & 7)`` upwards, which packs 2,040 values into 255 words. One buffer is active. The lanes read it, and so does the grid unit when it needs the previous grid. The other buffer takes the measured levels of the current frame.
 
-When the last stripe of a frame (the one whose core ends at the frame width) has been measured, the grid unit regularizes the measuring buffer in place. Each value becomes the 3x3 mean with weights 1, 2, 1 in each direction, ``m = (sum + 8) >> 4``, with indices clamped to the grid, and then moves a quarter of the way from the previous grid, ``n = q + ((m - q + 2) >> 2)``, where ``q`` is the active buffer's value. While the grid-valid bit is clear, ``q`` is ``DEFAULT_SIGMA`` as sampled when the regularization starts. All means are taken from the measured values, not from results already written.
+When the last stripe of a frame (the one whose core ends at the frame width) has been measured, the grid unit regularizes the measuring buffer in place. Each value becomes the 3x3 mean with weights 1, 2, 1 in each direction, ``m = (sum + 8) >> 4``, with indices clamped to the frame's tiles, and then moves a quarter of the way from the previous grid, ``n = q + ((m - q + 2) >> 2)``, where ``q`` is the active buffer's value. While the grid-valid bit is clear, ``q`` is ``DEFAULT_SIGMA`` as sampled when the regularization starts. All means are taken from the measured values, not from results already written.
 
-At a start of frame, the buffers swap and the grid-valid bit is set if a regularization has completed since the last swap. If one is still running, they do not swap and ``GRID_LATE`` is set. A reset of the pixel domain clears the grid-valid bit, so the lanes use ``DEFAULT_SIGMA`` until the first regularization after the reset, which steps from that default.
+The buffers swap, and the grid-valid bit is set, only at the first start of frame after a regularization completes, and at any other start of frame they stay as they are. If one is still running, they do not swap and ``GRID_LATE`` is set. A reset of the pixel domain clears the grid-valid bit, so the lanes use ``DEFAULT_SIGMA`` until the first regularization after the reset, which steps from that default. A frame whose width or height differs from the frame before must follow a reset of the pixel domain, because the grid holds values only for the tiles of earlier frames.
 
 Stripe and line timing
 ----------------------
@@ -154,20 +154,20 @@ next stripe or frame              its first pixel at least ``(H + 26) * P`` cycl
                                   first pixel of the stripe before it
 ================================  =========================================================
 
-The block samples the input against its own count. The first pixel of a stripe (``s_axis_tvalid`` high while the block is idle) starts slot 0. Pixel ``i`` of line ``k`` is taken in cycle ``t0 + k * P + i``. A sampled cycle with ``s_axis_tvalid`` low takes the pixel as 0, ``s_axis_tlast`` that is not high exactly on the last pixel, and a valid beat outside the sampled cycles (which is dropped) each set ``CADENCE_ERR``. After the stripe's ``H`` lines, the block continues with ``TAIL_SLOTS = 24`` virtual lines on the same period, which carry no input. A stripe therefore occupies ``H + 24`` slots, and the block is idle again two slots later. The last output line ends ``125 + W`` cycles into slot ``H + 24``, which the minimum line period keeps within those two slots.
+The block samples the input against its own count. The first pixel of a stripe (``s_axis_tvalid`` high while the block is idle) starts slot 0. Pixel ``i`` of line ``k`` is taken in cycle ``t0 + k * P + i``. A sampled cycle with ``s_axis_tvalid`` low takes the pixel as 0, ``s_axis_tlast`` that is not high exactly on the last pixel, and a valid beat outside the sampled cycles (which is dropped) each set ``CADENCE_ERR``. After the stripe's ``H`` lines, the block continues with ``TAIL_SLOTS = 24`` virtual lines on the same period, which carry no input. A stripe therefore occupies ``H + 24`` slots, and the block is idle again two slots later. The last output line ends ``125 + W`` cycles into slot ``H + 23``, which the minimum line period keeps ahead of the second of those two slots.
 
 Output row ``j`` of a stripe leaves in slot ``j + 24``, exactly ``24 * P + 125`` cycles after the first pixel of input row ``j`` reached ``s_axis_tdata`` (``OUTPUT_DELAY`` is 125 cycles). Its ``W`` pixels leave on consecutive cycles, with ``m_axis_tlast`` on the last and ``m_axis_tuser`` on the first pixel of a stripe that began a frame. The latency of 24 slots comes from the chain below (slots of level one).
 
-==========================================  =================
-event                                       slot
-==========================================  =================
-LL1 and HL1 row ``m`` leave level-one analysis   ``2m + 4``
-LH1 and HH1 row ``m``                        ``2m + 5``
-level-two low row ``m`` leaves analysis      ``4m + 12``
-level-two high row ``m``                     ``4m + 14``
-rebuilt LL1 row ``m`` leaves level two       ``2m + 20``
-output row ``j``                             ``j + 24``
-==========================================  =================
+==============================================  =================
+event                                           slot
+==============================================  =================
+LL1 and HL1 row ``m`` leave level-one analysis  ``2m + 4``
+LH1 and HH1 row ``m``                           ``2m + 5``
+level-two low row ``m`` leaves analysis         ``4m + 12``
+level-two high row ``m``                        ``4m + 14``
+rebuilt LL1 row ``m`` leaves level two          ``2m + 20``
+output row ``j``                                ``j + 24``
+==============================================  =================
 
 Level two runs only in even slots, on one LL1 value every other cycle.
 
@@ -188,37 +188,39 @@ Region classes
 
 The segmentation engine sends one 4-bit class for each 16x16 block of each stripe, block row by block row, ``W / 16`` classes a row and ``ceil(H / 16)`` rows a stripe, left to right in the stripe. ``region_user`` marks the first class of each frame. The classes of a stripe are accepted from its first pixel on, into a buffer of four block rows.
 
-Block row ``b`` must be complete when slot ``16b + 4`` starts, because the level-one lane takes its first coefficient in that slot. If it is not, the whole block row takes ``DEFAULT_CLASS`` in both lanes for this stripe, its classes are still taken and discarded when they arrive, and ``CLASS_UNDERRUN`` is set. A buffer row is freed in slot ``16b + 28``, after the level-two lane's last use.
+The last class of block row ``b`` must be taken no later than the ``clk_pix`` edge that samples the first pixel of input line ``16b + 4``, because the level-one lane takes its first coefficient in slot ``16b + 4``. If it is not, the whole block row takes ``DEFAULT_CLASS`` in both lanes for this stripe, its classes are still taken and discarded when they arrive, and ``CLASS_UNDERRUN`` is set. A buffer row is freed in slot ``16b + 28``, after the level-two lane's last use.
 
-After a reset of the pixel domain, the block counts nothing that came before. It takes and discards classes until one with ``region_user`` high arrives, keeps that one waiting with ``region_ready`` low until the next start of frame, and uses it as the first class of that frame. Until then every block takes ``DEFAULT_CLASS``.
+The block counts the classes of each stripe. The classes that a stripe is still owed when the next stripe starts are taken and discarded before the new stripe's own, however late they come, so the stream stays in step with the stripes. The new stripe's rows are then judged by their own deadlines.
+
+After a reset of the pixel domain, the block counts nothing that came before. It takes and discards classes until one with ``region_user`` high arrives, and leaves that one waiting with ``region_ready`` low. The marked class belongs to the frame whose first stripe is running when it arrives, provided that frame started after the reset. The block then takes it within four cycles as that frame's first class, and a block row whose deadline has already passed takes ``DEFAULT_CLASS`` for that stripe without setting ``CLASS_UNDERRUN``. This holds for a marked class that is on the port two cycles before the edge that samples the first pixel of the frame's next stripe, and for one that comes later up to that edge if no class came in the two cycles before it. A marked class that arrives before any start of frame after the reset, or after the first stripe of that frame, waits until the next start of frame and is taken four cycles after that frame's first pixel. Until the block takes a marked class, every block takes ``DEFAULT_CLASS``. The engine must therefore not send the marked class of a frame that started before the reset, because the block would pair it with a later frame.
 
 Units
 -----
 
 Every unit is a pipeline driven by the stream in front of it, so the whole block runs at fixed offsets from the input. A stream carries ``valid``, its data and sideband, ``first`` and ``last`` on the first and last value of a row, and ``first_row`` with ``first`` on row 0 of a stripe. A unit counts its rows from ``first_row`` and takes ``H``, ``W`` and the rest from the committed descriptor. Within a row, values come on consecutive cycles at level one and on every other cycle at level two, with no gaps.
 
-=============  ===============  =====================================================================
-instance       module           function
-=============  ===============  =====================================================================
-u_ctrl         knr_stripe_ctrl  input sampling, slots and virtual lines, descriptor commit, cadence and
-                                start-of-frame checks
-u_l1a_h        knr_lift_h       level-one horizontal analysis
-u_l1a_v        knr_lift_v       level-one vertical analysis, ``u_l1a_line``
-u_lane1        knr_thresh_lane  level-one threshold lane, with ``knr_shrink``
-u_detail       knr_detail_store shrunk level-one details, ``u_detail0`` and ``u_detail1``
-u_l2a_h        knr_lift_h       level-two horizontal analysis
-u_l2a_v        knr_lift_v       level-two vertical analysis, lower half of ``u_l2_line``
-u_lane2        knr_thresh_lane  level-two threshold lane; LL2 passes unchanged
-u_l2s_v        knr_lift_v       level-two vertical synthesis, upper half of ``u_l2_line``
-u_l2s_h        knr_lift_h       level-two horizontal synthesis
-u_l1s_v        knr_lift_v       level-one vertical synthesis, ``u_l1s_line``
-u_l1s_h        knr_lift_h       level-one horizontal synthesis
-u_out          knr_output       pixel conversion and the output port registers
-u_class        knr_class_buffer region classes
-u_stats        knr_stats        patch sums, histograms, tile levels; ``u_patch_sums``, ``u_tile_hist``
-u_grid         knr_grid         grid buffers, their arbitration, regularization and swap
-u_csr          knr_csr          four-phase handshake in ``clk_csr``, register file in ``clk_pix``
-=============  ===============  =====================================================================
+=============  ================  =====================================================================
+instance       module            function
+=============  ================  =====================================================================
+u_ctrl         knr_stripe_ctrl   input sampling, slots and virtual lines, descriptor commit, cadence and
+                                 start-of-frame checks
+u_l1a_h        knr_lift_h        level-one horizontal analysis
+u_l1a_v        knr_lift_v        level-one vertical analysis, ``u_l1a_line``
+u_lane1        knr_thresh_lane   level-one threshold lane, with ``knr_shrink``
+u_detail       knr_detail_store  shrunk level-one details, ``u_detail0`` and ``u_detail1``
+u_l2a_h        knr_lift_h        level-two horizontal analysis
+u_l2a_v        knr_lift_v        level-two vertical analysis, lower half of ``u_l2_line``
+u_lane2        knr_thresh_lane   level-two threshold lane; LL2 passes unchanged
+u_l2s_v        knr_lift_v        level-two vertical synthesis, upper half of ``u_l2_line``
+u_l2s_h        knr_lift_h        level-two horizontal synthesis
+u_l1s_v        knr_lift_v        level-one vertical synthesis, ``u_l1s_line``
+u_l1s_h        knr_lift_h        level-one horizontal synthesis
+u_out          knr_output        pixel conversion and the output port registers
+u_class        knr_class_buffer  region classes
+u_stats        knr_stats         patch sums, histograms, tile levels; ``u_patch_sums``, ``u_tile_hist``
+u_grid         knr_grid          grid buffers, their arbitration, regularization and swap
+u_csr          knr_csr           four-phase handshake in ``clk_csr``, register file in ``clk_pix``
+=============  ================  =====================================================================
 
 The level-one lane takes at most one coefficient a cycle (HL in even slots at one every other cycle, LH and HH alternating in odd slots) and the level-two lane one every other cycle. The detail store takes the shrunk level-one coefficients of real rows only. Level-one synthesis reads HL in its even slots and LH and HH in its odd slots, and its odd slots start ``P`` cycles after its even ones, since level two feeds only the even ones.
 
@@ -321,10 +323,10 @@ SRAM stacks         V4 to V8 from every M4 supply pin to every strap of its net 
 
 The sizes come from the current at SS. Run r08 drew 78.9 mW on the workload, of which 37.6 mW in the cells and 41.3 mW in the SRAMs (the specification's 34 mW plus each SRAM model's own power), so 125 mA flows in each rail at 0.63 V. The drop may take 18.9 mV (3%). It is shared out as about 10 mV in the mesh from the bumps, 4 mV in the stacks and 2 mV along the rails, with the rest as margin. The sheet and cut resistances are those of the kit's extraction rules: 0.40 ohm a square on M7 to M9, 0.83 and 1.27 on M2 and M1, 17.2 ohm a cut for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
 
-=====================  ===================================================  ==============
-element                figure                                               drop
-=====================  ===================================================  ==============
-mesh                   M9 straps per rail 0.40 x 5.4 / 1.6 = 1.35 ohm a     about 10 mV
+=====================  =====================================================  ==============
+element                figure                                                 drop
+=====================  =====================================================  ==============
+mesh                   M9 straps per rail 0.40 x 5.4 / 1.6 = 1.35 ohm a       about 10 mV
                        square north to south, M8 lines 0.40 x 0.54 / 0.2 =
                        1.08 east to west. The bumps of a rail carry 10 to
                        16 mA each, and the die corners lie 70 to 80 um from
@@ -332,16 +334,16 @@ mesh                   M9 straps per rail 0.40 x 5.4 / 1.6 = 1.35 ohm a     abou
                        the straps and lines alone gives 6.5 mV for an even
                        load and up to 9.9 mV with the SRAM current in a
                        band along the north edge
-rail stack             80 ohm for one stack of V2 to V8. The cells draw     0.4 mV, 2 mV
-                       about 1.5 uA/um2, so a rail carries 0.8 uA/um and    where the cells
-                       a stack feeds 5.4 um of it (4.4 uA)                  draw five times
-                                                                            the mean
-rail                   28 ohm/um for M1 and M2 together, fed every 5.4 um:  0.1 mV
+rail stack             80 ohm for one stack of V2 to V8. The cells draw       0.4 mV, 2 mV
+                       about 1.5 uA/um2, so a rail carries 0.8 uA/um and      where the cells
+                       a stack feeds 5.4 um of it (4.4 uA)                    draw five times
+                                                                              the mean
+rail                   28 ohm/um for M1 and M2 together, fed every 5.4 um:    0.1 mV
                        0.8 uA/um x 28 x 5.4^2 / 8
-SRAM pins              at least one strap of each rail crosses even the     under 1 mV
+SRAM pins              at least one strap of each rail crosses even the       under 1 mV
                        8.36 um register file, and a 256-word SRAM takes
                        six straps of each rail across its 19 or 55 pins
-=====================  ===================================================  ==============
+=====================  =====================================================  ==============
 
 A wide M8 strap would cover the rails of the other net along their whole length and cut them off, because rails and M8 both run east to west. An M8 line over every rail position avoids that. Its lines stand 70 nm apart, which meets the technology's M8 spacing of 40 nm but not the deck's spacing rules for long M8 edges (up to 1 um). The sign-off counts those rules among the classes that stock blocks break too, and no M8 grid at the rail pitch can meet them. The M9 straps stay below 1.805 um, where the technology asks for two cuts. The vertical layers of a rail stack sit on their routing tracks and its horizontal layers on the rail, so each cut is enclosed by the metal above and below it and M5 and M7 do not bend. The stacks to the SRAM pins use a cut pitch of 114 nm, which keeps V6 and V8 cuts apart, and at most four cuts, which keeps their M7 within 640 nm.
 
