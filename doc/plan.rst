@@ -247,7 +247,7 @@ stage   work
 
 The coefficient waits beside these stages in a delay line of the same length.
 
-Every pipeline stage of the lanes and the lifting filters ends with a worst setup slack between 0 and 190 ps at the slow corner. A stage's registers carry the stage in their name (``stage<N>_``), so the routed timing can be grouped by stage. These registers hold values for many coefficients and are storage, not stages, so they are left out of that window.
+Every pipeline stage of the lanes and the lifting filters ends with a worst setup slack between 0 and 190 ps at the slow corner. A stage's registers carry the stage in their name (``stage<N>_``), so the routed timing can be grouped by stage. The lanes' column engine is a pipeline of its own, and its operand, product, term and sum registers (``engine_grid``, ``engine_product``, ``engine_term``, ``engine_sum``, with their valid, column and tap bits) are stages too, since each holds one grid value for one cycle. The registers below hold values for many coefficients and are storage, not stages, so they are left out of that window.
 
 ==============================================  ================================================
 storage                                          why
@@ -255,8 +255,8 @@ storage                                          why
 vertical filters' column words between SRAM      line state, read once per column per line
 accesses
 detail store staging words                       sixteen coefficients collected for one SRAM word
-lane grid window, column values and engine      grid values and their vertical interpolation for
-                                                 the current row
+lane grid window, column values and row         grid values, their vertical interpolation and the
+weights                                          vertical weights, held for the current row
 class buffer                                     classes of four block rows
 stripe descriptor, register file                 static during a stripe
 window fetcher, row and slot counters, row       control state that holds for a whole row or
