@@ -70,7 +70,9 @@
       "+test=cadence",
       "+test=late_classes",
       "+test=undershoot",
-      "+test=grid_4k"
+      "+test=grid_4k",
+      "+test=class_spill",
+      "+test=class_lag"
     ]
   },
   "spec": "doc/plan.rst",

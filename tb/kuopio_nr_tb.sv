@@ -170,6 +170,7 @@ module kuopio_nr_tb;
   bit job_tuser [JOB_DEPTH];
   bit job_output [JOB_DEPTH];
   bit job_output_tuser [JOB_DEPTH];
+  bit job_input_stops [JOB_DEPTH];
   int job_pixel_base [JOB_DEPTH];
   int job_expected_base [JOB_DEPTH];
   int job_perturb_first [JOB_DEPTH];
@@ -228,6 +229,14 @@ module kuopio_nr_tb;
 
     garbage <= {garbage[14:0], garbage[15] ^ garbage[13] ^ garbage[12] ^ garbage[10]};
     next_cycle = cycle + 1;
+
+    // end the input of a stripe whose source restarts with the pixel-domain reset
+    if (drive_active && job_input_stops[drive_job] && !rst_pix_n) begin
+      note($sformatf("stripe %0d: input stops at line %0d pixel %0d on the pixel-domain reset", drive_job,
+                     drive_line, drive_offset));
+      drive_active = 1'b0;
+      drive_job++;
+    end
 
     // start the next stripe on its exact cycle
     if (loaded && !drive_active && drive_job < job_count) begin
@@ -866,6 +875,7 @@ module kuopio_nr_tb;
           job_tuser[job_count] = d[0];
           job_output[job_count] = d[1];
           job_output_tuser[job_count] = d[2];
+          job_input_stops[job_count] = d[3];
           job_pixel_base[job_count] = pixel_base;
           job_expected_base[job_count] = expected_base;
           job_perturb_first[job_count] = pending_perturb_first;

@@ -321,18 +321,18 @@ class Scenario:
         return self.write(STATUS, bits, at)
 
     def write_descriptor(self, descriptor, at=None, deadline=0, registers=DESCRIPTOR_REGISTERS):
-        values = {
-            STRIPE_X: descriptor.x_offset,
-            STRIPE_WIDTH: descriptor.width,
-            CORE_COLUMNS: descriptor.core_start | descriptor.core_end << 16,
-            FRAME_SIZE: descriptor.frame_width | descriptor.frame_height << 16,
-            LINE_PERIOD: descriptor.line_period,
-        }
+        values = descriptor_values(descriptor)
         time = None
         for address in registers:
             issued = self.write(address, values[address], at, deadline if address == LINE_PERIOD else 0)
             time = issued if time is None else time
         return time
+
+    def changed_descriptor_registers(self, descriptor):
+        """The descriptor registers whose shadow value differs, and LINE_PERIOD, which arms the set."""
+        values = descriptor_values(descriptor)
+        return tuple(address for address in DESCRIPTOR_REGISTERS
+                     if address == LINE_PERIOD or self.registers[address] != values[address])
 
     # each port reset is followed by a read queued behind it, so the read starts as the reset ends
     def follow_read(self, time, address, first, second=None):
@@ -368,11 +368,11 @@ class Scenario:
         self.command(time, OP_CSR_WRITE_IN_RESET, address, value, hold, 0, f"write in reset, 0x{address:02x}")
         self.follow_read(time, address, self.registers[address])
 
-    # the lanes take coefficients from slot 4 to about slot H + 11 of a stripe
+    # the lanes take coefficients from slot 4 to about slot H + 11 of a stripe, or until a reset cuts it
     def check_threshold_writes(self):
         for time, address in self.threshold_writes:
-            for start, height, period in self.spans:
-                if start + 3 * period <= time + ACCESS_CYCLES and time <= start + (height + 14) * period:
+            for start, end in self.spans:
+                if start <= time + ACCESS_CYCLES and time <= end:
                     raise AssertionError(f"{self.name}: write of 0x{address:02x} at {time} while a stripe's "
                                          f"coefficients reach the lanes")
 
@@ -391,8 +391,9 @@ class Scenario:
         return at + cycles
 
     def stripe(self, start, image, classes, tuser=False, perturb=(), late=None, holds=None, class_at=None,
-               interrupt=None):
-        """One stripe at the input from cycle `start`; returns (start, end of its slots, descriptor)."""
+               interrupt=None, input_stops=False):
+        """One stripe at the input from cycle `start`; returns (start, end of its slots, descriptor).
+        With `input_stops`, the input of a stripe that the reset at `interrupt` cuts ends at that reset."""
         job = self.jobs
         self.jobs += 1
         sticky = 0
@@ -430,7 +431,6 @@ class Scenario:
             self.block.start_of_frame()
             if self.block.grid_valid and not was_valid:
                 self.timeline_event(start, "grid_valid", 1)
-            self.timeline_event(start + 64, "class_sync", 0)
         self.timeline_event(start, "set", sticky)
         self.timeline_event(start, "busy", 1)
         self.after_reset = False
@@ -454,7 +454,7 @@ class Scenario:
         model = copy.deepcopy(self.block) if interrupt is not None else self.block
         output = model.run_stripe(descriptor, model_image, classes, late_rows)
 
-        flags = (1 if tuser else 0) | 2 | (4 if frame_start else 0)
+        flags = (1 if tuser else 0) | 2 | (4 if frame_start else 0) | (8 if input_stops else 0)
         self.command(-1, OP_STRIPE, width, height << 16 | period, start, flags,
                      f"stripe {job}: x {descriptor.x_offset}, {width} x {height}, period {period}")
         for row in image:
@@ -462,17 +462,22 @@ class Scenario:
         for row in output:
             self.expected.extend(row)
 
-        self.add_classes(job, start, descriptor, classes, frame_start, late_rows, holds or {}, class_at)
+        paired = self.add_classes(job, start, descriptor, classes, frame_start, late_rows, holds or {}, class_at)
+        if frame_start:
+            self.timeline_event(paired + 64, "class_sync", 0)
 
         end = start + stripe_slots(height) * period
+        if input_stops and interrupt is None:
+            raise AssertionError(f"{self.name}: stripe {job} stops its input at a reset that it does not have")
         if interrupt is not None:
             self.timeline_event(interrupt, "busy", 0)
-            self.input_free = start + height * period + 2 * period
+            self.input_free = interrupt if input_stops else start + height * period + 2 * period
         else:
             self.timeline_event(end, "busy", 0)
             self.input_free = end
             self.previous_last_in_frame = descriptor.last_in_frame
-        self.spans.append((start, height, period))
+        lanes_end = start + (height + 14) * period
+        self.spans.append((start + 3 * period, lanes_end if interrupt is None else min(lanes_end, interrupt)))
         return start, end, descriptor
 
     def require_difference(self, alternative, descriptor, rows, reason, classes, measure=True):
@@ -513,13 +518,15 @@ class Scenario:
         return Descriptor(x_offset, width, core_start, core_end, frame_width, frame_height, period), broken
 
     def add_classes(self, job, start, descriptor, classes, frame_start, late_rows, holds, class_at):
-        """Class entries of one stripe, cut into bursts where `holds` delays an entry."""
+        """Class entries of one stripe, cut into bursts where `holds` delays an entry; returns the cycle
+        from which the block pairs the stripe's classes with it."""
         period = descriptor.line_period
         rows = len(classes)
         columns = len(classes[0])
         if rows != (descriptor.height + 15) // 16 or columns != descriptor.width // 16:
             raise AssertionError(f"{self.name}: stripe {job} class grid is {rows} x {columns}")
         burst_start = self.class_free if class_at is None else class_at
+        paired = start
         burst_size = 0
         idle_range = (0, 2)
         bursts = []
@@ -538,6 +545,7 @@ class Scenario:
                     if self.frame_first_class_pending:
                         self.timeline_event(burst_start, "class_sync", None)
                         self.frame_first_class_pending = False
+                        paired = max(start, burst_start)
                 if row not in late_rows:
                     flags |= CLASS_IN_TIME
                 elif column == columns - 1:
@@ -549,6 +557,12 @@ class Scenario:
         for time, size in bursts:
             self.command(-1, OP_CLASSES, size, 0, time, 0, f"classes of stripe {job}")
         self.class_free = start + period
+
+        # A marked class that comes after the first pixel pairs as it arrives. Rows due before then take
+        # DEFAULT_CLASS without CLASS_UNDERRUN, which is not modelled here.
+        if paired > start + 4 * period:
+            raise AssertionError(f"{self.name}: stripe {job} marked class at {paired}, after block row 0 was due")
+        return paired
 
     # The model keeps no status bits, so the expected STATUS is computed here from the scenario's
     # events, by the register and status tables of Kuopio-NR interface (Registers). A read must not
@@ -621,6 +635,16 @@ class Scenario:
         print(f"{self.name}: {self.jobs} stripes, {len(self.pixels)} input pixels, {len(self.expected)} expected, "
               f"{len(self.classes)} classes, {len(body) + 1} commands, ends near cycle {end}")
         return end
+
+
+def descriptor_values(descriptor):
+    return {
+        STRIPE_X: descriptor.x_offset,
+        STRIPE_WIDTH: descriptor.width,
+        CORE_COLUMNS: descriptor.core_start | descriptor.core_end << 16,
+        FRAME_SIZE: descriptor.frame_width | descriptor.frame_height << 16,
+        LINE_PERIOD: descriptor.line_period,
+    }
 
 
 def write_lines(path, lines):
@@ -1180,6 +1204,126 @@ def grid_4k(height=2160, fill=None):
     return s
 
 
+def class_spill():
+    """A block row that is still owed when the next stripe starts, and the three stripes after it."""
+    s = Scenario("class_spill", 1111)
+    s.note("class spill", START)
+    height = 32
+    width = 64
+    descriptor = Descriptor(0, width, 0, width, 128, height, 200)
+    period = descriptor.line_period
+    gap = minimum_gap(descriptor)
+    set_gains(s, [200 + 250 * index for index in range(16)])
+    s.write_descriptor(descriptor)
+    first = s.csr_free + 200
+    starts = [first + stripe * gap for stripe in range(4)]
+    grids = [random_classes(s.rng, width, height, choices=range(1, 16)) for _ in starts]
+
+    # send block row 1 of stripe 0 from 30 cycles after stripe 1 starts
+    image = FrameImage(11000, 128, height)
+    s.stripe(starts[0], image.region(0, width), grids[0], tuser=True, late={1},
+             holds={(1, 0): (starts[0] + gap + 30, (0, 2))}, class_at=starts[0] - 300)
+    s.read_status(starts[0] + 22 * period)
+    s.clear_status(at=starts[0] + 24 * period)
+    s.write_descriptor(descriptor, starts[0] + 26 * period, deadline=starts[1] - 40)
+
+    # offer each later stripe's classes from its first pixel, behind the spilled ones
+    for stripe in range(1, 4):
+        image = FrameImage(11000 + stripe, 128, height)
+        rows = image.region(0, width)
+        alternative = copy.deepcopy(s.block)
+        if stripe == 3:
+            alternative.start_of_frame()
+        s.stripe(starts[stripe], rows, grids[stripe], tuser=stripe == 3, class_at=starts[stripe])
+        shifted = [grids[stripe - 1][1], grids[stripe][0]]
+        s.require_difference(alternative, descriptor, rows, "its block rows one row out of step", shifted)
+        s.read_status(starts[stripe] + 22 * period)
+        if stripe < 3:
+            s.write_descriptor(descriptor, starts[stripe] + 26 * period, deadline=starts[stripe + 1] - 40)
+    s.read_status(s.input_free + 400)
+    return s
+
+
+CLASS_LAGS = (-40, -16, -8, -4, -3, -2, -1, 0, 1, 2, 3, 5, 8, 16, 40, 120, 300, 500)
+
+
+def class_lag(lags=CLASS_LAGS, name="class_lag"):
+    """Pixel resets in mid-frame, each followed by three frames whose first class comes `lag` cycles
+    after their first pixel."""
+    s = Scenario(name, 1212)
+    s.note("class lag", START)
+    height = 32
+    period = 200
+
+    # DEFAULT_CLASS stays 0 at its reset gain of 1024, and the frames use classes 1 to 3 only
+    gains = {1: 320, 2: 1900, 3: 3500}
+
+    def descriptor_for(width):
+        return Descriptor(0, width, 0, width, width, height, period)
+
+    def write_gains(at=None):
+        for index, gain in gains.items():
+            s.write(CLASS_GAIN_0 + index, gain, at)
+
+    # give every block another class than in the frame before, so that a shift by one frame shows
+    def frame_classes(width, previous=None):
+        return [[s.rng.choice([value for value in gains if previous is None or value != previous[row][column]])
+                 for column in range(width // 16)] for row in range((height + 15) // 16)]
+
+    width = 64
+    descriptor = descriptor_for(width)
+    write_gains(START)
+    s.write_descriptor(descriptor, registers=s.changed_descriptor_registers(descriptor))
+    start = s.csr_free + 200
+    for group, lag in enumerate(lags):
+        s.note(f"lag {lag}", start)
+
+        # cut a frame by a reset in line 16, with block row 1 on its way
+        reset = start + 16 * period + 90
+        hold = 4 + group % 6
+        image = FrameImage(12000 + 4 * group, width, height)
+        s.stripe(start, image.region(0, width), frame_classes(width), tuser=True,
+                 holds={(1, 0): (reset - 30, 24)}, interrupt=reset, input_stops=True)
+        if s.csr_free > reset - 100:
+            raise AssertionError(f"{name}: register port busy at the reset of lag {lag}")
+        released = s.pix_reset(reset, hold)
+        s.csr_free = released
+
+        # rewrite the descriptor and gains after the reset
+        width = 128 if group % 3 == 1 else 64
+        descriptor = descriptor_for(width)
+        registers = s.changed_descriptor_registers(descriptor)
+        start = released + len(registers) * ACCESS_CYCLES + 100
+        s.write_descriptor(descriptor, released, deadline=start - 40, registers=registers)
+        write_gains()
+
+        # run three frames, each with its first class `lag` cycles after its first pixel
+        previous = None
+        for frame in range(3):
+            image = FrameImage(12000 + 4 * group + 1 + frame, width, height)
+            rows = image.region(0, width)
+            classes = frame_classes(width, previous)
+            alternative = copy.deepcopy(s.block)
+            alternative.start_of_frame()
+            # The marked class goes out exactly `lag` cycles after the first pixel, the rest with random gaps.
+            holds = {(0, 0): (start + lag, 0), (0, 1): (start + lag, (0, 2))}
+            s.stripe(start, rows, classes, tuser=True, holds=holds)
+            if previous is None:
+                wrong = [[s.registers[DEFAULT_CLASS]] * (width // 16) for _ in classes]
+                s.require_difference(alternative, descriptor, rows, f"DEFAULT_CLASS at lag {lag}", wrong)
+                s.read_status(start + max(lag, 0) + 120)
+            else:
+                s.require_difference(alternative, descriptor, rows, f"the classes of the frame before at lag {lag}",
+                                     previous)
+            following = start + minimum_gap(descriptor)
+            s.write_descriptor(descriptor, start + 8 * period, deadline=following - 40,
+                               registers=s.changed_descriptor_registers(descriptor))
+            previous = classes
+            start = following
+    s.read_status(s.input_free + 400)
+    return s
+
+
 SCENARIOS = {
     "workload": workload,
     "frames": frames,
@@ -1191,6 +1335,8 @@ SCENARIOS = {
     "late_classes": late_classes,
     "undershoot": undershoot,
     "grid_4k": grid_4k,
+    "class_spill": class_spill,
+    "class_lag": class_lag,
 }
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Class buffer unit test: deadline, underrun, backpressure and resynchronization rules"""
+"""Class buffer unit test: stripe counts, deadlines, backpressure and resynchronization"""
 
 import argparse
+import bisect
 import pathlib
 import random
 import shutil
@@ -13,6 +14,14 @@ BUILD = ROOT / "build" / "unit" / "knr_class_buffer"
 SOURCES = ["rtl/knr_class_buffer.sv", "tests/unit/knr_class_buffer/tb_knr_class_buffer.sv"]
 SEEDS = [1, 2, 3]
 BUFFER_ROWS = 4
+NEVER = 1 << 40
+
+# cycles after each frame's first pixel at which its classes are offered
+LAGS = [-40, -1, 0, 1, 2, 3, 5, 8, 16, 40, 120, 300, 500, 800, 801, 1000, 4100, 11300]
+
+# marked class seen at these offsets from the next stripe_start, alone or behind a discarded class
+STRIPE_END_CASES = [(-4, False), (-3, False), (-2, False), (-1, False), (0, False), (3, False),
+                    (-2, True), (-1, True)]
 
 
 class Stripe:
@@ -33,9 +42,18 @@ class Stripe:
         return (self.height + 15) // 16
 
     @property
+    def classes(self):
+        return self.row_classes * self.block_rows
+
+    @property
     def begin(self):
         """The cycle in which the unit sees stripe_start; the bench drives it one cycle after start."""
         return self.start + 1
+
+    @property
+    def first_pixel(self):
+        """The edge at which the top samples the first pixel, two cycles ahead of stripe_start."""
+        return self.begin - 2
 
     def slot_cycle(self, slot):
         return self.begin + slot * self.period
@@ -47,35 +65,53 @@ class Stripe:
         return self.slot_cycle(16 * row + 28)
 
 
-def build_scenario(generator):
-    """Stripes, resets and the class stream of the segmentation engine."""
-    stripes = {
-        "A1": Stripe(256, 64, 48, 1), "A2": Stripe(512, 136, 64, 0), "A3": Stripe(128, 200, 48, 0),
-        "B1": Stripe(64, 16, 48, 1), "B2": Stripe(128, 72, 40, 0),
-        "C1": Stripe(256, 96, 48, 1), "C2": Stripe(64, 32, 48, 0),
-        "D1": Stripe(192, 48, 48, 1),
-        "E1": Stripe(64, 32, 48, 1),
-        "F1": Stripe(256, 64, 48, 1),
-    }
-    start = 400
-    for name, stripe in stripes.items():
-        stripe.start = start
-        stripe.default_class = generator.randint(0, 15)
-        start += (stripe.height + 26) * stripe.period + generator.randint(0, 40)
+class Scenario:
+    """Stripes, resets and the class stream of the segmentation engine, in time order."""
 
-    resets = []
-    classes = []
+    def __init__(self, generator):
+        self.generator = generator
+        self.stripes = []
+        self.resets = []
+        self.classes = []
+        self.cycle = 400
 
-    def send(stripe, timing, first_user=False):
+    def stripe(self, width, height, period, frame_start):
+        stripe = Stripe(width, height, period, frame_start)
+        stripe.start = self.cycle
+        stripe.default_class = self.generator.randint(0, 15)
+        self.cycle += (stripe.height + 26) * stripe.period + self.generator.randint(0, 40)
+        self.stripes.append(stripe)
+        return stripe
+
+    def send(self, stripe, timing, first_user=False, rows=None):
         """Adds a stripe's classes; timing(row, col) gives the cycle from which each is offered."""
-        for row in range(stripe.block_rows):
+        for row in range(stripe.block_rows) if rows is None else rows:
             for col in range(stripe.row_classes):
                 user = 1 if (first_user and row == 0 and col == 0) else 0
-                classes.append((timing(row, col), generator.randint(0, 15), user))
+                self.classes.append((timing(row, col), self.generator.randint(0, 15), user))
+
+    def offer(self, cycle, count, user=0):
+        for number in range(count):
+            self.classes.append((cycle, self.generator.randint(0, 15), user if number == 0 else 0))
+
+    def reset(self, cycle, length):
+        self.resets.append((cycle, length))
+
+
+def build_scenario(generator):
+    scenario = Scenario(generator)
+    send = scenario.send
+    names = [("A1", 256, 64, 48, 1), ("A2", 512, 136, 64, 0), ("A3", 128, 200, 48, 0),
+             ("B1", 64, 16, 48, 1), ("B2", 128, 72, 40, 0),
+             ("C1", 256, 96, 48, 1), ("C2", 64, 32, 48, 0),
+             ("D1", 192, 48, 48, 1),
+             ("E1", 64, 32, 48, 1),
+             ("F1", 256, 64, 48, 1)]
+    stripes = {name: scenario.stripe(width, height, period, first)
+               for name, width, height, period, first in names}
 
     # leftovers of an earlier frame, discarded while hunting
-    for _ in range(5):
-        classes.append((0, generator.randint(0, 15), 0))
+    scenario.offer(0, 5)
 
     # frame A: all offered early; rows just in time with two late rows and a deadline edge on each side
     a1, a2, a3 = stripes["A1"], stripes["A2"], stripes["A3"]
@@ -102,20 +138,81 @@ def build_scenario(generator):
     # frame C: a reset in the middle of the first stripe; the rest is hunted away
     c1, c2 = stripes["C1"], stripes["C2"]
     send(c1, lambda row, col: c1.start + 40 * row, first_user=True)
-    resets.append((c1.start + 20 * c1.period + 7, 6))
+    scenario.reset(c1.start + 20 * c1.period + 7, 6)
     send(c2, lambda row, col: c2.start)
 
     # frame D: its first class waits from before the frame start
     d1 = stripes["D1"]
     send(d1, lambda row, col: c2.start + 200, first_user=True)
 
-    # frame E starts before the first class of a frame comes after a reset; the block locks at frame F
+    # Frame E starts after a reset and its only stripe runs when the first class of frame F comes,
+    # so E takes F's first 8 classes and F's last row is late. The 8 classes that F is still owed
+    # come after frame G starts and must be discarded there.
     e1, f1 = stripes["E1"], stripes["F1"]
-    resets.append((e1.start - 300, 5))
+    scenario.reset(e1.start - 300, 5)
     send(f1, lambda row, col: e1.start + 100, first_user=True)
 
-    ordered = [stripes[name] for name in stripes]
-    return ordered, resets, classes
+    # frame G: row 1 of stripe 0 comes 30 cycles into stripe 1
+    g0 = scenario.stripe(64, 32, 200, 1)
+    g1, g2, g3 = (scenario.stripe(64, 32, 200, 0) for _ in range(3))
+    scenario.offer(g0.first_pixel + 10, e1.classes)
+    send(g0, lambda row, col: g0.first_pixel + 10, first_user=True, rows=[0])
+    send(g0, lambda row, col: g1.first_pixel + 30, rows=[1])
+    for stripe in (g1, g2, g3):
+        send(stripe, lambda row, col, stripe=stripe: stripe.first_pixel)
+
+    # frame H: row 1 of stripe 0 comes 30 cycles into stripe 2, so stripe 1 gets nothing
+    h0 = scenario.stripe(64, 32, 200, 1)
+    h1, h2, h3 = (scenario.stripe(64, 32, 200, 0) for _ in range(3))
+    send(h0, lambda row, col: h0.first_pixel, first_user=True, rows=[0])
+    send(h0, lambda row, col: h2.first_pixel + 30, rows=[1])
+    for stripe in (h1, h2, h3):
+        send(stripe, lambda row, col, stripe=stripe: stripe.first_pixel)
+
+    # reset in mid-frame, the rest of that frame offered after it, then three frames at each lag
+    for lag in LAGS:
+        width = generator.choice((64, 128))
+        old0 = scenario.stripe(width, 32, 48, 1)
+        old1 = scenario.stripe(width, 32, 48, 0)
+        send(old0, lambda row, col: old0.first_pixel, first_user=True, rows=[0])
+        reset_cycle = old0.slot_cycle(generator.randint(6, 16))
+        reset_length = generator.randint(2, 6)
+        scenario.reset(reset_cycle, reset_length)
+        rest = reset_cycle + reset_length + generator.randint(0, 20)
+        send(old0, lambda row, col: rest, rows=[1])
+        send(old1, lambda row, col: rest)
+        for _ in range(3):
+            frame = scenario.stripe(generator.choice((64, 128)), 32, 200, 1)
+            send(frame, lambda row, col, frame=frame: frame.first_pixel + lag, first_user=True)
+
+    # reset in a one-stripe frame with the next frame's classes offered at once; the marked class waits
+    k0 = scenario.stripe(64, 32, 48, 1)
+    k1 = scenario.stripe(64, 32, 48, 1)
+    send(k0, lambda row, col: k0.first_pixel, first_user=True)
+    reset_cycle = k0.slot_cycle(generator.randint(6, 16))
+    scenario.reset(reset_cycle, generator.randint(2, 6))
+    send(k1, lambda row, col: reset_cycle + 10, first_user=True)
+
+    # Marked class near the end of the first stripe of frame P. One seen after the first pixel
+    # of P's second stripe waits for frame Q, so P's own classes then fill Q and R.
+    for offset, behind in STRIPE_END_CASES:
+        p0 = scenario.stripe(64, 32, 48, 1)
+        p1 = scenario.stripe(64, 32, 48, 0)
+        q1 = scenario.stripe(64, 32, 48, 1)
+        r1 = scenario.stripe(64, 32, 48, 1)
+        scenario.reset(p0.start - 300, generator.randint(2, 6))
+        seen = p1.begin + offset
+        if behind:
+            scenario.offer(seen - 3, 1)
+            send(p0, lambda row, col: seen - 3, first_user=True)
+        else:
+            send(p0, lambda row, col: seen, first_user=True)
+        send(p1, lambda row, col: seen)
+        if seen <= p1.first_pixel:
+            send(q1, lambda row, col: q1.first_pixel, first_user=True)
+            send(r1, lambda row, col: r1.first_pixel, first_user=True)
+
+    return scenario.stripes, scenario.resets, scenario.classes
 
 
 def write_stimulus(folder, stripes, resets, classes):
@@ -152,114 +249,166 @@ def reset_intervals(resets_seen):
     return intervals
 
 
+def find_locks(errors, transfers, taken_at, intervals, stripes, classes):
+    """Pairs the first marked class after each reset with its frame; returns the locked periods."""
+    periods = []
+    for number, (first, last) in enumerate(intervals):
+        stop = intervals[number + 1][0] if number + 1 < len(intervals) else NEVER
+        pending = sum(1 for transfer in transfers if transfer[0] <= last)
+        marked = next((index for index in range(pending, len(classes)) if classes[index][2]), None)
+        if marked is None:
+            continue
+
+        # classes ahead of the marked one are taken and discarded
+        hunted = [taken_at.get(index) for index in range(pending, marked)]
+        if any(cycle is None or not last < cycle < stop for cycle in hunted):
+            errors.append(f"classes {pending} to {marked - 1} not all discarded after the reset at {first}")
+            continue
+        seen = max(classes[marked][0], taken_at.get(marked - 1, -1) + 1, last + 1)
+
+        # pair with the running first stripe of a frame that started after the reset, else wait
+        owner = max((n for n, stripe in enumerate(stripes) if stripe.begin <= seen + 1), default=None)
+        following = stripes[owner + 1].begin if owner is not None and owner + 1 < len(stripes) else NEVER
+        paired = (owner is not None and stripes[owner].frame_start != 0 and stripes[owner].begin > last
+                  and seen + 1 < following)
+        if paired:
+            lock = seen + 1
+        else:
+            owner = next((n for n, stripe in enumerate(stripes)
+                          if stripe.frame_start and stripe.begin >= seen + 2), None)
+            lock = stripes[owner].begin if owner is not None else NEVER
+        taken = taken_at.get(marked)
+        if lock >= stop:
+            if taken is not None and taken < stop:
+                errors.append(f"class {marked} with region_user taken at {taken} with no frame to pair with "
+                              f"before the reset at {stop}")
+            continue
+        if taken is None or taken >= stop:
+            errors.append(f"class {marked} with region_user never taken after the lock at {lock}")
+        elif taken <= lock:
+            errors.append(f"class {marked} with region_user taken at cycle {taken}, before the lock at {lock}")
+        elif paired and taken > seen + 4:
+            errors.append(f"class {marked} with region_user seen at {seen} paired with stripe {owner}, "
+                          f"taken at {taken}, more than four cycles later")
+        elif not paired and taken != stripes[owner].first_pixel + 4:
+            errors.append(f"class {marked} with region_user waiting from {seen} taken at {taken}, expected "
+                          f"{stripes[owner].first_pixel + 4}, four cycles after the first pixel of stripe "
+                          f"{owner}")
+        periods.append((lock, stop, owner, marked, paired))
+    return periods
+
+
+def check_sync(errors, changes, intervals, periods):
+    """class_sync rises in the cycle after each reset starts and falls in the cycle after each lock."""
+    steps = sorted([(first + 1, 1) for first, _ in intervals[1:]] + [(lock + 1, 0) for lock, *_ in periods])
+    level = 1
+    expected = []
+    for cycle, value in steps:
+        if value != level:
+            expected.append([cycle, value])
+            level = value
+    seen = [change for change in changes if change[0] > intervals[0][0] + 1]
+    for change in seen:
+        if change not in expected:
+            errors.append(f"class_sync changed to {change[1]} at {change[0]}")
+    for change in expected:
+        if change not in seen:
+            errors.append(f"class_sync did not change to {change[1]} at {change[0]}")
+
+
 def check(trace, stripes, classes):
     """Applies the specification's rules to the trace; returns a list of errors and a summary."""
     errors = []
     transfers = trace["T"]
-    frame_starts = [cycle for (cycle,) in trace["F"]]
+    taken_at = {index: cycle for cycle, index, _, _ in transfers}
     intervals = reset_intervals(trace["X"])
     if not intervals:
         return ["no reset in the trace"], ""
 
-    # lock cycles: the first frame start after the class with region_user reached the port
-    locks = []
-    for index, (_, end) in enumerate(intervals):
-        next_end = intervals[index + 1][0] if index + 1 < len(intervals) else 1 << 40
-        after = [t for t in transfers if end < t[0] < next_end]
-        first_user = next((position for position, t in enumerate(after) if t[3] == 1), None)
-        if first_user is None:
-            continue
-        held = after[first_user]
-        index_in_stream = held[1]
-        waiting_from = classes[index_in_stream][0]
-        if first_user > 0:
-            waiting_from = max(waiting_from, after[first_user - 1][0] + 1)
-        waiting_from = max(waiting_from, end + 1)
-        lock = next((cycle for cycle in frame_starts if cycle >= waiting_from + 3), None)
-        if lock is None or lock >= next_end:
-            errors.append(f"no frame start to lock on after cycle {waiting_from}")
-            continue
-        for t in after[:first_user]:
-            if t[3] != 0:
-                errors.append(f"class {t[1]} with region_user discarded at cycle {t[0]}")
-        if held[0] <= lock:
-            errors.append(f"class {held[1]} with region_user taken at cycle {held[0]}, before the lock at {lock}")
-        locks.append((lock, next_end))
+    # stripe timing as planned
+    begins = [cycle for cycle, _, slot in trace["P"] if slot == 0]
+    if begins != [stripe.begin for stripe in stripes]:
+        errors.append("stripe starts in the trace differ from the scenario")
+    if [cycle for (cycle,) in trace["F"]] != [stripe.begin for stripe in stripes if stripe.frame_start]:
+        errors.append("frame starts in the trace differ from the scenario")
 
-    def locked(cycle):
-        return any(lock < cycle < end for lock, end in locks)
+    periods = find_locks(errors, transfers, taken_at, intervals, stripes, classes)
+    check_sync(errors, trace["S"], intervals, periods)
 
-    # class_sync: high from each reset until its lock
-    sync_changes = trace["S"]
-    for start, _ in intervals[1:]:
-        if not any(start < cycle <= start + 2 and value == 1 for cycle, value in sync_changes):
-            errors.append(f"class_sync did not rise after the reset at {start}")
-    for lock, _ in locks:
-        if not any(cycle == lock + 1 and value == 0 for cycle, value in sync_changes):
-            errors.append(f"class_sync did not fall in the cycle after the frame start at {lock}")
+    def period_of(cycle):
+        return next((period for period in periods if period[0] < cycle < period[1]), None)
 
-    # attribute the classes taken while locked to stripes, rows and columns
+    # count the classes taken while locked into stripes, rows and columns
     by_position = {}
     finished = {}
-    stripe_of = []
-    for number, stripe in enumerate(stripes):
-        stop = stripes[number + 1].begin if number + 1 < len(stripes) else 1 << 40
-        stripe_of.append((stripe.begin, stop))
-    counts = [0] * len(stripes)
-    for cycle, index, data, user in transfers:
-        if not locked(cycle + 1):
-            continue
-        number = max(n for n, stripe in enumerate(stripes) if stripe.begin <= cycle + 1)
-        stripe = stripes[number]
-        if not locked(stripe.begin + 1):
-            errors.append(f"class taken at {cycle} in stripe {number}, which started before the lock")
-            continue
-        if cycle + 1 == stripe.begin:
-            errors.append(f"class taken at {cycle}, lost to the start of stripe {number}")
-            continue
-        position = counts[number]
-        counts[number] += 1
-        row, col = divmod(position, stripe.row_classes)
-        if row >= stripe.block_rows:
-            errors.append(f"stripe {number}: class taken at {cycle} beyond its last block row")
-            continue
-        if row >= BUFFER_ROWS and cycle <= stripe.release(row - BUFFER_ROWS):
-            errors.append(f"stripe {number} row {row}: class taken at {cycle}, buffer row freed at "
-                          f"{stripe.release(row - BUFFER_ROWS)}")
-        by_position[(number, row, col)] = (data, cycle, index)
-        if col == stripe.row_classes - 1:
-            finished[(number, row)] = cycle
-
-    # no class waits while the buffer has room
+    owed = 0
+    owed_two = 0
     stalls = 0
-    for (number, row, col), (data, cycle, index) in by_position.items():
-        stripe = stripes[number]
-        offered = classes[index][0]
-        previous = [value for key, value in by_position.items() if value[2] == index - 1]
-        if previous:
-            offered = max(offered, previous[0][1] + 1)
-        allowed = max(offered, stripe.begin + 2)
-        if row >= BUFFER_ROWS:
-            allowed = max(allowed, stripe.release(row - BUFFER_ROWS) + 2)
-        if cycle > allowed + 2:
-            stalls += 1
-            if stalls <= 5:
-                errors.append(f"stripe {number} row {row} col {col}: allowed from {allowed}, taken at {cycle}")
+    for lock, stop, owner, marked, _ in periods:
+        run = [transfer for transfer in transfers if transfer[0] >= lock and transfer[0] + 1 < stop]
+        if run and run[0][1] != marked:
+            errors.append(f"class {run[0][1]} taken at {run[0][0]} ahead of the marked class {marked}")
+        number = owner
+        base = 0
+        for position, (cycle, index, data, _) in enumerate(run):
+            while number < len(stripes) and position >= base + stripes[number].classes:
+                base += stripes[number].classes
+                number += 1
+            if number >= len(stripes) or stripes[number].begin >= stop:
+                errors.append(f"class {index} taken at {cycle}, beyond the classes of the stripes up to {stop}")
+                break
+            stripe = stripes[number]
+            following = stripes[number + 1].begin if number + 1 < len(stripes) else NEVER
+            row, col = divmod(position - base, stripe.row_classes)
+            if cycle + 1 <= stripe.begin:
+                errors.append(f"stripe {number} row {row} col {col}: taken at {cycle}, before the stripe started")
+                continue
 
-    # late rows and their events
+            # owed classes of an earlier stripe go before the new stripe's own
+            own = cycle + 1 < following
+            allowed = max(classes[index][0], taken_at.get(index - 1, -1) + 1, lock + 1)
+            if own:
+                allowed = max(allowed, stripe.begin + 2)
+                if row >= BUFFER_ROWS:
+                    if cycle <= stripe.release(row - BUFFER_ROWS):
+                        errors.append(f"stripe {number} row {row}: class taken at {cycle}, buffer row freed at "
+                                      f"{stripe.release(row - BUFFER_ROWS)}")
+                    allowed = max(allowed, stripe.release(row - BUFFER_ROWS) + 2)
+                by_position[(number, row, col)] = data
+                if col == stripe.row_classes - 1:
+                    finished[(number, row)] = cycle
+            else:
+                owed += 1
+                if number + 2 < len(stripes) and cycle + 1 >= stripes[number + 2].begin:
+                    owed_two += 1
+
+            # no class waits while the buffer has room
+            if cycle > allowed + 2:
+                stalls += 1
+                if stalls <= 5:
+                    errors.append(f"stripe {number} row {row} col {col}: allowed from {allowed}, taken at {cycle}")
+
+    # late rows and their events; rows whose deadline passed before the lock raise none
     late = set()
     expected_events = set()
-    for number, stripe in enumerate(stripes):
-        if not locked(stripe.begin + 1):
-            continue
-        for row in range(stripe.block_rows):
-            deadline = stripe.deadline(row)
-            if not locked(deadline):
-                continue
-            done = finished.get((number, row))
-            if done is None or done > deadline - 2:
-                late.add((number, row))
-                expected_events.add(deadline + 1)
+    quiet = 0
+    for lock, stop, owner, *_ in periods:
+        for number in range(owner, len(stripes)):
+            stripe = stripes[number]
+            if stripe.begin >= stop:
+                break
+            for row in range(stripe.block_rows):
+                deadline = stripe.deadline(row)
+                if deadline >= stop:
+                    continue
+                if deadline <= lock:
+                    late.add((number, row))
+                    quiet += 1
+                    continue
+                done = finished.get((number, row))
+                if done is None or done > deadline - 2:
+                    late.add((number, row))
+                    expected_events.add(deadline + 1)
     events = {cycle for (cycle,) in trace["E"]}
     for cycle in sorted(expected_events - events):
         errors.append(f"missing CLASS_UNDERRUN event at cycle {cycle}")
@@ -270,17 +419,18 @@ def check(trace, stripes, classes):
     looked = 0
     stored = 0
     mismatches = 0
+    starts = [stripe.begin for stripe in stripes]
     for cycle, lane, row, col, answer in trace["L"]:
-        number = max((n for n, stripe in enumerate(stripes) if stripe.begin <= cycle), default=None)
-        if number is None:
+        number = bisect.bisect_right(starts, cycle) - 1
+        if number < 0:
             continue
         stripe = stripes[number]
         expected = stripe.default_class
-        if locked(cycle) and row < stripe.block_rows and (number, row) not in late:
+        if period_of(cycle) and row < stripe.block_rows and (number, row) not in late:
             if (number, row, col) not in by_position:
                 errors.append(f"look-up of stripe {number} row {row} col {col} at {cycle}: never received")
                 continue
-            expected = by_position[(number, row, col)][0]
+            expected = by_position[(number, row, col)]
             stored += 1
         looked += 1
         if answer != expected:
@@ -290,63 +440,82 @@ def check(trace, stripes, classes):
                               f"{answer}, expected {expected}")
     if mismatches:
         errors.append(f"{mismatches} look-up mismatches")
-    summary = (f"{len(transfers)} classes taken, {len(late)} late rows, {len(events)} underrun events, "
-               f"{looked} look-ups ({stored} of stored classes), {len(locks)} locks")
-    if not locks:
-        errors.append("the block never locked")
-    if not late or not stored:
-        errors.append("the run reached neither a late row nor a stored class")
+
+    # the run must reach every case it is meant to check
+    paired = sum(1 for period in periods if period[4])
+    reached = {"lock on a running first stripe": paired, "lock at a frame start": len(periods) - paired,
+               "late row": len(expected_events), "row past its deadline at the lock": quiet,
+               "stored class": stored, "owed class": owed, "class owed over two stripe starts": owed_two}
+    for case, count in reached.items():
+        if not count:
+            errors.append(f"the run reached no {case}")
+    summary = (f"{len(transfers)} classes taken, {owed} owed and discarded, {len(late)} late rows, "
+               f"{len(events)} underrun events, {looked} look-ups ({stored} of stored classes), "
+               f"{len(periods)} locks ({paired} on a running stripe)")
     return errors, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=None, help="folder to take knr_class_buffer.sv from instead of rtl/")
+    parser.add_argument("--out", default=str(BUILD), help="build and run folder")
     args = parser.parse_args()
+    out = pathlib.Path(args.out).resolve()
 
     if shutil.which("verilator") is None:
         print("FAIL: verilator not found")
         return 1
-    BUILD.mkdir(parents=True, exist_ok=True)
+    out.mkdir(parents=True, exist_ok=True)
 
+    # build
     sources = [ROOT / name for name in SOURCES]
     if args.rtl:
         sources[0] = pathlib.Path(args.rtl).resolve() / "knr_class_buffer.sv"
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-j", "4", "--top-module", "tb_knr_class_buffer", "-Mdir", str(BUILD / "obj"),
+               "-j", "3", "--top-module", "tb_knr_class_buffer", "-Mdir", str(out / "obj"),
                "-o", "tb_knr_class_buffer"] + [str(source) for source in sources]
-    print("building tb_knr_class_buffer", flush=True)
+    print(f"building tb_knr_class_buffer from {sources[0]}", flush=True)
     build = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    (BUILD / "build.log").write_text(build.stdout + build.stderr)
+    (out / "build.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:
         print(build.stdout[-3000:] + build.stderr[-3000:])
-        print("FAIL: build, see build/unit/knr_class_buffer/build.log")
+        print(f"FAIL: build, see {out / 'build.log'}")
         return 1
 
-    failures = 0
+    # run the seeds side by side, one folder each
+    runs = {}
     for seed in SEEDS:
-        generator = random.Random(seed)
-        stripes, resets, classes = build_scenario(generator)
-        write_stimulus(BUILD, stripes, resets, classes)
-        (BUILD / "trace.txt").unlink(missing_ok=True)
+        folder = out / f"seed_{seed}"
+        folder.mkdir(exist_ok=True)
+        stripes, resets, classes = build_scenario(random.Random(seed))
+        write_stimulus(folder, stripes, resets, classes)
+        (folder / "trace.txt").unlink(missing_ok=True)
+        process = subprocess.Popen([str(out / "obj" / "tb_knr_class_buffer"), f"+dir={folder}", f"+seed={seed}"],
+                                   cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        runs[seed] = (folder, stripes, classes, process)
+        print(f"started seed {seed}: {len(stripes)} stripes, {len(resets)} resets, {len(classes)} classes",
+              flush=True)
+
+    # check each trace
+    failures = 0
+    for seed, (folder, stripes, classes, process) in runs.items():
         try:
-            run = subprocess.run([str(BUILD / "obj" / "tb_knr_class_buffer"), f"+dir={BUILD}", f"+seed={seed}"],
-                                 cwd=ROOT, capture_output=True, text=True, timeout=120)
-            output = run.stdout + run.stderr
-            code = run.returncode
+            output, _ = process.communicate(timeout=120)
+            code = process.returncode
         except subprocess.TimeoutExpired:
-            output = "time-out\n"
+            process.kill()
+            output = process.communicate()[0] + "time-out\n"
             code = -1
-        (BUILD / f"run_{seed}.log").write_text(output)
+        (folder / "run.log").write_text(output)
         errors = []
         if code != 0:
             errors.append(f"simulator exit code {code}")
         if not any(line.endswith("tb_knr_class_buffer: DONE") for line in output.splitlines()):
             errors.append("bench did not finish")
         summary = ""
-        if (BUILD / "trace.txt").exists():
+        if (folder / "trace.txt").exists():
             try:
-                found, summary = check(parse_trace(BUILD / "trace.txt"), stripes, classes)
+                found, summary = check(parse_trace(folder / "trace.txt"), stripes, classes)
                 errors += found
             except ValueError as problem:
                 errors.append(str(problem))
@@ -356,7 +525,9 @@ def main():
             failures += 1
             for line in errors[:12]:
                 print("   " + line)
-            print(f"FAIL  seed {seed} (build/unit/knr_class_buffer/run_{seed}.log)", flush=True)
+            if len(errors) > 12:
+                print(f"   ... {len(errors) - 12} more")
+            print(f"FAIL  seed {seed} ({folder / 'run.log'})", flush=True)
         else:
             print(f"pass  seed {seed}: {summary}", flush=True)
 

@@ -2,8 +2,8 @@
 
 module tb_knr_class_buffer;
 
-  localparam int STRIPES_MAX = 32;
-  localparam int RESETS_MAX = 8;
+  localparam int STRIPES_MAX = 256;
+  localparam int RESETS_MAX = 64;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -92,6 +92,7 @@ module tb_knr_class_buffer;
       fields = $fscanf(handle, "%d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4],
                        values[5]);
       if (fields != 6) break;
+      if (stripe_count == STRIPES_MAX) $fatal(1, "more than %0d stripes", STRIPES_MAX);
       stripe_cycle[stripe_count] = values[0];
       stripe_period[stripe_count] = values[1];
       stripe_width[stripe_count] = values[2];
@@ -107,6 +108,7 @@ module tb_knr_class_buffer;
     while (!$feof(handle)) begin
       fields = $fscanf(handle, "%d %d", values[0], values[1]);
       if (fields != 2) break;
+      if (reset_count == RESETS_MAX) $fatal(1, "more than %0d resets", RESETS_MAX);
       reset_cycle[reset_count] = values[0];
       reset_length[reset_count] = values[1];
       reset_count++;
