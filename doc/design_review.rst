@@ -60,8 +60,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R10
      - No deadline was stated for region classes.
      - minor
-     - Block row ``b`` must be complete when slot ``16b + 4`` starts, or it takes ``DEFAULT_CLASS`` and sets ``CLASS_UNDERRUN``. The buffer holds four block rows.
-     - bench run ``late_classes``
+     - The last class of block row ``b`` must be taken by the edge that samples the first pixel of input line ``16b + 4``, or the row takes ``DEFAULT_CLASS`` and sets ``CLASS_UNDERRUN``. The buffer holds four block rows, and the classes a stripe is still owed when the next one starts are discarded before that stripe's own.
+     - bench runs ``late_classes`` and ``class_spill``, the class buffer's unit bench
    * - R11
      - An SRAM used by several units has no single gated branch that covers them all.
      - minor
@@ -90,8 +90,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - N1
      - Region classes stay misaligned for good after a reset of the pixel domain alone, since a class's block is known only by counting.
      - serious
-     - A ``region_user`` input marks the first class of each frame. After a reset the block discards classes until a marked one, holds it until the next start of frame, and uses ``DEFAULT_CLASS`` meanwhile.
-     - bench run ``reset_pix``
+     - A ``region_user`` input marks the first class of each frame. After a reset the block discards classes until a marked one and pairs it with the frame whose first stripe runs when it arrives, or else holds it until the next start of frame, and uses ``DEFAULT_CLASS`` meanwhile.
+     - bench runs ``reset_pix`` and ``class_lag``, the class buffer's unit bench
    * - N2
      - A Catmull-Rom undershoot between a flat and a noisy tile gives a negative threshold, which amplifies the coefficient.
      - serious
