@@ -230,7 +230,7 @@ module lane_engine_proof (
 `endif
 
 `ifdef STALL_FREE_PROVED
-  // Rebuild the column sum of mutant 110, which loads on every cycle
+  // Rebuild the column sum of mutant 111, which loads on every cycle
   logic signed [19:0] mutant_sum;
 
   always_ff @(posedge clk) begin
@@ -260,7 +260,7 @@ module lane_engine_proof (
   always @(posedge clk) if (!rst && !engine_active) assert (engine_tap == 2'd0);
 `endif
 
-  // Rebuild the term valid and column sum of mutant 106, whose product valid ignores the grid valid
+  // Rebuild the term valid and column sum of mutant 107, whose product valid ignores the grid valid
   logic               mutant_product_valid;
   logic               mutant_term_valid;
   logic signed [19:0] mutant_valid_sum;
@@ -361,7 +361,7 @@ module lane_engine_proof (
     else saturated = 16'(total);
   endfunction
 
-  // Rebuild the engine of mutant 93. Every reader of its engine_active register, the hold path included,
+  // Rebuild the engine of mutant 94. Every reader of its engine_active register, the hold path included,
   // sees the inverted value, so the register toggles while it holds and the engine issues every other cycle.
   logic        inverted_state;
   logic        inverted_active;
