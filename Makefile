@@ -136,8 +136,9 @@ image-routed: finish
 	  --log $(BUILD)/image_routed.log -- klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def \
 	  -rd png_file=runs/kuopio_nr_routed.png -rd width=1600 -rd routed=1
 
-check-floorplan: detail
-	ODB=$(BUILD)/8_placed.odb openroad -no_init -python -exit scripts/check_floorplan.py
+check-floorplan: stitch
+	ODB=$(BUILD)/8_placed.odb STITCHED_ODB=$(BUILD)/9_stitched.odb CHAINS=$(BUILD)/scan_chains.json \
+	  openroad -no_init -python -exit scripts/check_floorplan.py
 
 check-feed-points: pdn
 	python3 scripts/feed_points.py $(BUILD)/4_pdn.odb $(BUILD)/feed_points.toml
@@ -155,7 +156,7 @@ signoff: handoff
 	@failed=0; start=$$(date +%s); \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory check-feed-points || failed=$$((failed + 1)); \
-	ODB=$(BUILD)/final.odb START_ODB=$(BUILD)/2_floorplan.odb openroad -no_init -python -exit scripts/check_floorplan.py || failed=$$((failed + 1)); \
+	ODB=$(BUILD)/final.odb START_ODB=$(BUILD)/2_floorplan.odb CHAINS=$(BUILD)/scan_chains.json openroad -no_init -python -exit scripts/check_floorplan.py || failed=$$((failed + 1)); \
 	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/handoff/kuopio_nr.spef openroad -no_init -exit scripts/stage_slack.tcl || failed=$$((failed + 1)); \
 	scripts/threshold_latency || failed=$$((failed + 1)); \
 	NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.json scripts/xcheck || failed=$$((failed + 1)); \

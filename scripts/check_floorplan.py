@@ -1,6 +1,7 @@
 # Floorplan and scan check of a placed database
 
 import fnmatch
+import json
 import os
 import re
 import sys
@@ -11,7 +12,14 @@ from openroad import Design, Tech
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 placed_path = os.environ.get("ODB", os.path.join(ROOT, "build", "flow", "8_placed.odb"))
 start_path = os.environ.get("START_ODB", os.path.join(os.path.dirname(placed_path), "2_floorplan.odb"))
+chains_path = os.environ.get("CHAINS")
+stitched_path = os.environ.get("STITCHED_ODB")
 results = []
+
+CHAIN_CLOCKS = ["clk_pix"] * 15 + ["clk_csr"]
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
+LATCHES = ("DHL", "DLL")
 
 
 def check(name, passed, detail):
@@ -229,10 +237,278 @@ def main():
     check("scan_flops", flops and not plain and not loose,
           f"{len(flops)} flops, {len(plain)} without scan, {len(loose)} with SE off scan_en or SI open")
 
+    # trace the chains, on the stitched database where one is given
+    # The leaf stage's clock gates and buffers stand unlegalized until the tree stage, so the
+    # floorplan checks above read the placed database and only the chains read the stitched one.
+    if stitched_path is None:
+        check_chains(block, [inst for inst in flops if inst.getMaster().getName().startswith("SDF")])
+    else:
+        print(f"chain check: {stitched_path}", flush=True)
+        stitched = load(stitched_path)
+        check_chains(stitched, [inst for inst in stitched.getInsts() if inst.getMaster().getName().startswith("SDF")])
+
     # threshold voltage mix
     logic = [inst for inst in cells if not re.match(r"^(TAPCELL|TIE|FILLER|DECAP)", inst.getMaster().getName())]
     slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
     check("slvt_share", logic and slvt / len(logic) <= slvt_max, f"{slvt} of {len(logic)} cells SLVT ({100 * slvt / max(len(logic), 1):.1f}%, at most {100 * slvt_max:.0f}%)")
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("SDF")
+
+
+# The output a chain bit leaves by when it enters a cell at this pin, and whether it is inverted
+def passes_through(iterm):
+    name = iterm.getInst().getMaster().getName()
+    outputs = [pin for pin in iterm.getInst().getITerms() if pin.isOutputSignal()]
+    if len(outputs) != 1:
+        return None
+    if name.startswith(BUFFERS + INVERTERS):
+        return outputs[0], name.startswith(INVERTERS)
+    if name.startswith(LATCHES) and iterm.getMTerm().getName() == "D":
+        return outputs[0], False
+    return None
+
+
+# Scan inputs and scan_out ports that a net reaches through buffers, inverters and latches
+def scan_loads(net, pin_names=("SI",), ports=True):
+    found = []
+    seen = set()
+    pending = [(net, 0, 0)]
+    while pending:
+        net, inversions, cells = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        if ports:
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and re.fullmatch(r"scan_out\[\d+\]", bterm.getName()):
+                    found.append((bterm.getName(), None, inversions, cells))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_scan_flop(inst):
+                if iterm.getMTerm().getName() in pin_names:
+                    found.append((inst.getName(), inst, inversions, cells))
+                continue
+            step = passes_through(iterm)
+            if step is not None and step[0].getNet() is not None:
+                pending.append((step[0].getNet(), inversions + step[1], cells + 1))
+    return found
+
+
+# Follow one chain from its scan_in port, flop by flop, to the port it ends on
+def trace_chain(block, index, limit):
+    port = block.findBTerm(f"scan_in[{index}]")
+    trace = {"flops": [], "end": None, "inversions": 0, "cells": 0, "problem": None}
+    if port is None or port.getNet() is None:
+        trace["problem"] = f"no net on scan_in[{index}]"
+        return trace
+    net, here, seen = port.getNet(), f"scan_in[{index}]", set()
+    while len(trace["flops"]) <= limit:
+        found = scan_loads(net)
+        if len(found) != 1:
+            names = ", ".join(name for name, *_ in found[:3])
+            trace["problem"] = f"{here} reaches {len(found)} scan inputs{f' ({names})' if names else ''}"
+            return trace
+        name, inst, inversions, cells = found[0]
+        trace["inversions"] += inversions
+        trace["cells"] += cells
+        if inst is None:
+            trace["end"] = name
+            return trace
+        if name in seen:
+            trace["problem"] = f"loop back to {name}"
+            return trace
+        seen.add(name)
+        trace["flops"].append(name)
+        trace["inversions"] += 1
+        output = inst.findITerm("QN")
+        if output is None or output.getNet() is None:
+            trace["problem"] = f"{name} has no QN net"
+            return trace
+        net, here = output.getNet(), name
+    trace["problem"] = f"longer than the {limit} scan flops"
+    return trace
+
+
+# The clock port that reaches a clock pin through buffers, inverters and clock gates
+def clock_port(net, cache):
+    if net is None:
+        return None
+    if net.getId() in cache:
+        return cache[net.getId()]
+    cache[net.getId()] = None
+    ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    source = None
+    if ports:
+        source = ports[0]
+    elif len(drivers) == 1:
+        inst = drivers[0].getInst()
+        name = inst.getMaster().getName()
+        if name.startswith("ICG"):
+            source = clock_port(inst.findITerm("CLK").getNet(), cache)
+        elif name.startswith(BUFFERS + INVERTERS):
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+            source = clock_port(inputs[0].getNet(), cache) if len(inputs) == 1 else None
+    cache[net.getId()] = source
+    return source
+
+
+# Read the chain file, or give the reason it cannot be used
+def read_chains(path):
+    keys = {"chain": int, "clock": str, "scan_in": str, "scan_out": str, "length": int,
+            "scan_out_inverted": bool, "flops": list}
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+        entries = record["chains"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return None, f"cannot read {path}: {error}"
+    if not isinstance(entries, list):
+        return None, f"{path}: chains is not a list"
+    chains = {}
+    for position, entry in enumerate(entries):
+        if not isinstance(entry, dict):
+            return None, f"{path}: entry {position} is not an object"
+        for key, kind in keys.items():
+            if not isinstance(entry.get(key), kind) or (kind is int and isinstance(entry.get(key), bool)):
+                return None, f"{path}: entry {position} has no {kind.__name__} '{key}'"
+        if entry["chain"] in chains:
+            return None, f"{path}: chain {entry['chain']} is listed twice"
+        chains[entry["chain"]] = entry
+    return chains, None
+
+
+def check_chains(block, flops):
+    ports = {kind: sorted(bterm.getName() for bterm in block.getBTerms()
+                          if re.fullmatch(rf"{kind}\[\d+\]", bterm.getName()))
+             for kind in ("scan_in", "scan_out")}
+
+    # leave an unstitched design to the stitch stage
+    tie_nets = {}
+    def tied(net):
+        if net is None:
+            return False
+        if net.getId() not in tie_nets:
+            drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+            tie_nets[net.getId()] = bool(drivers) and all(pin.getInst().getMaster().getName().startswith("TIE")
+                                                          for pin in drivers)
+        return tie_nets[net.getId()]
+    if chains_path is None and flops and all(tied(inst.findITerm("SI").getNet()) for inst in flops):
+        print(f"  chains: not stitched yet, every scan input of {len(flops)} flops is tied off", flush=True)
+        return
+
+    # trace every chain
+    print(f"chain trace: {len(ports['scan_in'])} scan_in and {len(ports['scan_out'])} scan_out ports", flush=True)
+    traces = [trace_chain(block, index, len(flops)) for index in range(len(CHAIN_CLOCKS))]
+    broken = [f"chain {index}: {trace['problem'] or 'ends on ' + trace['end']}" for index, trace in enumerate(traces)
+              if trace["problem"] or trace["end"] != f"scan_out[{index}]"]
+    extra = [name for kind in ports for name in ports[kind] if int(name[len(kind) + 1:-1]) >= len(CHAIN_CLOCKS)]
+    check("chain_count", not broken and not extra,
+          f"{len(CHAIN_CLOCKS) - len(broken)} of {len(CHAIN_CLOCKS)} chains traced from scan_in[n] to scan_out[n], "
+          f"broken {broken[:3] or 'none'}, extra ports {extra[:3] or 'none'}")
+    lengths = [len(trace["flops"]) for trace in traces]
+    print(f"  chains of {', '.join(map(str, lengths))} flops, {sum(trace['cells'] for trace in traces)} "
+          f"buffers, inverters and latches on the links", flush=True)
+
+    # clocks of each chain
+    by_name = {inst.getName(): inst for inst in flops}
+    cache = {}
+    clocks = {name: clock_port(inst.findITerm("CLK").getNet(), cache) for name, inst in by_name.items()}
+    mixed = []
+    for index, (trace, clock) in enumerate(zip(traces, CHAIN_CLOCKS)):
+        others = [name for name in trace["flops"] if clocks.get(name) != clock]
+        if others:
+            mixed.append(f"chain {index} {len(others)} off {clock}, first {others[0]} on {clocks.get(others[0])}")
+    pixel = sum(lengths[:-1])
+    check("chain_clocks", not mixed and all(lengths),
+          f"chains 0 to 14 hold {pixel} clk_pix flops, chain 15 holds {lengths[-1]} clk_csr flops, "
+          f"wrong {mixed[:3] or 'none'}")
+
+    # every scan flop on exactly one chain
+    owners = {}
+    for index, trace in enumerate(traces):
+        for name in trace["flops"]:
+            owners.setdefault(name, []).append(index)
+    twice = [name for name, chains in owners.items() if len(chains) > 1]
+    unknown = [name for name in owners if name not in by_name]
+    missing = [name for name in by_name if name not in owners]
+    check("chain_cover", flops and not twice and not unknown and not missing,
+          f"{len(by_name)} scan flops, {len(owners)} on chains, on none {len(missing)}"
+          f"{f' (first {missing[0]})' if missing else ''}, on two {len(twice)}, not scan flops {len(unknown)}")
+
+    # synchronizer first stages
+    # Every knr_sync instance of the RTL must be found among the flops, so that a renamed
+    # stage cannot pass this check by being missed.
+    instances = []
+    files = json.load(open(os.path.join(ROOT, "design.json")))["files"]
+    for name in files:
+        if name.startswith("rtl/"):
+            text = open(os.path.join(ROOT, name)).read()
+            instances += re.findall(r"\bknr_sync\b\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", text)
+    firsts = {name: inst for name, inst in by_name.items() if re.search(r"\bsync_stage1\b", name.replace("\\", ""))}
+    unfound = [instance for instance in instances
+               if not any(re.search(rf"\b{instance}\W+sync_stage1\b", name.replace("\\", "")) for name in firsts)]
+    complete = [index for index, trace in enumerate(traces) if trace["end"] is not None and not trace["problem"]]
+    ending = [f"chain {index} on {traces[index]['flops'][-1]}" for index in complete
+              if traces[index]["flops"] and traces[index]["flops"][-1] in firsts]
+    check("chain_ends", instances and not unfound and not ending and len(complete) == len(traces),
+          f"{len(firsts)} first stages of {len(instances)} knr_sync instances, not found {unfound or 'none'}, "
+          f"chains without an end {len(traces) - len(complete)}, ending on a first stage {ending or 'none'}")
+
+    # each first stage followed by its own second stage
+    positions = {name: (index, position) for index, trace in enumerate(traces)
+                 for position, name in enumerate(trace["flops"])}
+    apart = []
+    for name, inst in sorted(firsts.items()):
+        output = inst.findITerm("QN").getNet()
+        seconds = [load for load, *_ in scan_loads(output, ("D",), ports=False)] if output is not None else []
+        if len(seconds) != 1:
+            apart.append(f"{name} feeds {len(seconds)} flops")
+            continue
+        if name not in positions:
+            apart.append(f"{name} on no chain")
+            continue
+        index, position = positions[name]
+        following = traces[index]["flops"][position + 1:position + 2]
+        if following != seconds:
+            apart.append(f"{name} followed by {following[0] if following else 'scan_out'}")
+    check("sync_order", firsts and not apart,
+          f"every first stage feeds its second stage alone and precedes it on its chain, not so {apart[:3] or 'none'}")
+
+    # the chain file against the traced chains
+    if chains_path is None:
+        check("chain_file", False, "the design is stitched, but no chain file was given in CHAINS")
+        return
+    chains, problem = read_chains(chains_path)
+    differences = [problem] if problem else []
+    if chains is not None:
+        stray = sorted(set(chains) - set(range(len(CHAIN_CLOCKS))))
+        if stray:
+            differences.append(f"chains {stray} beyond the {len(CHAIN_CLOCKS)} targets")
+        for index, trace in enumerate(traces):
+            entry = chains.get(index)
+            if entry is None:
+                differences.append(f"chain {index} not in the file")
+                continue
+            traced = {"clock": CHAIN_CLOCKS[index], "scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]",
+                      "length": len(trace["flops"]), "scan_out_inverted": trace["inversions"] % 2 == 1}
+            for key, value in traced.items():
+                if entry[key] != value:
+                    differences.append(f"chain {index} {key} {entry[key]} in the file, {value} traced")
+            if entry["flops"] != trace["flops"]:
+                count = min(len(entry["flops"]), len(trace["flops"]))
+                first = next((position for position in range(count)
+                              if entry["flops"][position] != trace["flops"][position]), count)
+                listed = entry["flops"][first] if first < len(entry["flops"]) else "the end"
+                found = trace["flops"][first] if first < len(trace["flops"]) else "the end"
+                differences.append(f"chain {index} flop {first} is {listed} in the file, {found} traced")
+    check("chain_file", not differences,
+          f"{os.path.basename(chains_path)} against the traced chains, differences {len(differences)}"
+          f"{f', first {differences[:4]}' if differences else ''}")
 
 
 # run every check; a crash counts as a failure
