@@ -157,6 +157,7 @@ signoff: handoff
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory check-feed-points || failed=$$((failed + 1)); \
 	ODB=$(BUILD)/final.odb START_ODB=$(BUILD)/2_floorplan.odb CHAINS=$(BUILD)/scan_chains.json openroad -no_init -python -exit scripts/check_floorplan.py || failed=$$((failed + 1)); \
+	ODB=$(BUILD)/final.odb openroad -no_init -python -exit scripts/check_clones.py || failed=$$((failed + 1)); \
 	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/handoff/kuopio_nr.spef openroad -no_init -exit scripts/stage_slack.tcl || failed=$$((failed + 1)); \
 	scripts/threshold_latency || failed=$$((failed + 1)); \
 	NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.json scripts/xcheck || failed=$$((failed + 1)); \
@@ -164,7 +165,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-handoff || failed=$$((failed + 1)); \
 	wait $$run || failed=$$((failed + 1)); \
 	tail -n 60 $(BUILD)/signoff_run.log; \
-	echo "make signoff: $$failed of 8 steps failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "make signoff: $$failed of 9 steps failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	[ $$failed -eq 0 ]
 
 # Prove the surviving mutants equivalent where a proof exists, about eight minutes
