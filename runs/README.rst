@@ -196,3 +196,13 @@ Each row is one run that decided something. Slack is at the slow corner (SS) in 
      - not run
      - as r17
      - as r17; 79.17 mW at SS on the workload
+   * - `r19 <r19-class-stream.rst>`_
+     - 895f9a3 from a clean checkout on 8 threads (136 minutes to the views), signed off at f0e389f
+     - GDS, views and the whole sign-off: SIGNOFF OPEN, with ``rtl`` on a ``tool:`` row; stage slack outside the window in three stages
+     - +8.8 (extracted)
+     - 0
+     - +4.6
+     - 0
+     - 0 beyond the stock classes
+     - 109,189 synthesized, 114,378 placed
+     - 53,255 core, 16,729 cells
