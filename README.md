@@ -8,7 +8,7 @@ The picture is the routed design of run r19, the layout of the repaired class st
 
 ## Status
 
-Main is **not signed off**. Run r19 laid out the repaired region-class buffer with one `make signoff` from a clean checkout of commit 895f9a3 with an empty build folder, on 8 threads (136 minutes to the hand-off views), and the sign-off and the project's scripts ran again on that database at commit f0e389f, whose flow inputs are those of 895f9a3. The sign-off gives **SIGNOFF OPEN** there: 27 checks pass, and the `rtl` check is open on a `tool:` row of `signoff/pending`. That check pairs no clone of a register with an enable, and the flow cloned 13 such registers in this layout. With the clones merged back into their originals on a copy of the final database, the same check passed 7 of 7 items. `scripts/check_clones.py` stands in for it and holds every clone to its original. Two targets of the specification are missed, and both stand in `signoff/pending`: the stage-slack window, with lane two's input stage and the column engine's sum stage of both lanes above it, and the sign-off's `rtl` check as above. `make signoff` therefore ended with `2 of 9 steps failed` (`stage_slack` and the sign-off). The figures below are those of r19 unless the table names another run, and the run table and its records are in `runs/`.
+Main is **not signed off**. Run r19 laid out the repaired region-class buffer with one `make signoff` from a clean checkout of commit 895f9a3 with an empty build folder, on 8 threads (136 minutes to the hand-off views), and the sign-off and the project's scripts ran again on that database at commit f0e389f, whose flow inputs are those of 895f9a3. The sign-off gives **SIGNOFF OPEN** there: 27 checks pass, and the `rtl` check is open on a `tool:` row of `signoff/pending`. That check pairs no clone of a register with an enable, and the flow cloned 13 such registers in this layout. With the clones merged back into their originals on a copy of the final database, the same check passed 7 of 7 items. `scripts/check_clones.py` stands in for it and holds every clone to its original. Two targets of the specification are missed, and both stand in `signoff/pending`: the stage-slack window, with lane two's input stage and the column engine's sum stage of both lanes above it, and the sign-off's `rtl` check as above. `make signoff` therefore ended with `1 of 9 steps failed`, the step being `stage_slack`, since the sign-off's open verdict counts as run. The figures below are those of r19 unless the table names another run, and the run table and its records are in `runs/`.
 
 Release 1.1 (run r17) is the last design signed off with SIGNOFF PASS, and its lane two input stage was the one missed target.
 
@@ -36,7 +36,7 @@ The RTL is frozen. Since run r08 it changed under the freeze three times, with t
 | per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 272.8 ps (three attempts, run r09), and the column engine's sum stage at 236.8 ps in lane one and 259.1 ps in lane two (not attempted) | r19 at 895f9a3, open |
 | keep registers cloned from placed timing | each clone recorded | 15 registers cloned, each held to its original by `scripts/check_clones.py` | r19 at 895f9a3 |
 
-`bash .ci/run` passed 5 of 5 steps from a clean clone with an empty home in 24.5 minutes at commit 2e2d288, while the sign-off of run r14 ran beside it (17.1 minutes alone at commit 8f413b9). The design is one flat level with no hierarchy, so no flat-timing script is needed.
+`bash .ci/run` passed 6 of 6 steps from a clean clone with an empty environment in 12.4 minutes at commit 9c45d8e, while the sign-off of run r19 ran beside it. The design is one flat level with no hierarchy, so no flat-timing script is needed.
 
 ## The project's own checks
 
