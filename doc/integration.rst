@@ -180,26 +180,26 @@ reset              outcome at the ports
 Test
 ----
 
-Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks. Shift at up to 100 MHz on both clocks. The kit's scan flop has only an inverted output, so a bit shifted into a chain leaves it inverted when the chain's length is odd. The flow writes each chain's flops in shift order into ``build/flow/scan_chains.json``. The stitcher links the flops of one clock leaf in a row, so the chains differ in length by up to 53 flops. The lengths below are those of run r17 and change with each run of the flow.
+Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks. Shift at up to 100 MHz on both clocks. The kit's scan flop has only an inverted output, so a bit shifted into a chain leaves it inverted when the chain's length is odd. The flow writes each chain's flops in shift order into ``build/flow/scan_chains.json``. The stitcher links the flops of one clock leaf in a row, so the chains differ in length by up to 28 flops. The lengths below are those of run r19 and change with each run of the flow.
 
 =====  =======  ======  ===============
 chain  clock    length  at ``scan_out``
 =====  =======  ======  ===============
-0      clk_pix  1182    as shifted in
-1      clk_pix  1164    as shifted in
-2      clk_pix  1158    as shifted in
-3      clk_pix  1169    inverted
-4      clk_pix  1179    inverted
-5      clk_pix  1156    as shifted in
-6      clk_pix  1169    inverted
-7      clk_pix  1168    as shifted in
-8      clk_pix  1165    inverted
+0      clk_pix  1186    as shifted in
+1      clk_pix  1168    as shifted in
+2      clk_pix  1180    as shifted in
+3      clk_pix  1165    inverted
+4      clk_pix  1173    inverted
+5      clk_pix  1168    as shifted in
+6      clk_pix  1158    as shifted in
+7      clk_pix  1176    as shifted in
+8      clk_pix  1171    inverted
 9      clk_pix  1168    as shifted in
-10     clk_pix  1179    inverted
-11     clk_pix  1154    as shifted in
-12     clk_pix  1194    as shifted in
-13     clk_pix  1141    inverted
-14     clk_pix  1167    inverted
+10     clk_pix  1172    as shifted in
+11     clk_pix  1175    inverted
+12     clk_pix  1177    inverted
+13     clk_pix  1163    inverted
+14     clk_pix  1166    as shifted in
 15     clk_csr  73      inverted
 =====  =======  ======  ===============
 
