@@ -241,11 +241,11 @@ def main():
     # The leaf stage's clock gates and buffers stand unlegalized until the tree stage, so the
     # floorplan checks above read the placed database and only the chains read the stitched one.
     if stitched_path is None:
-        check_chains(block, [inst for inst in flops if inst.getMaster().getName().startswith("SDF")])
+        check_chains(block, [inst for inst in flops if is_scan_flop(inst)])
     else:
         print(f"chain check: {stitched_path}", flush=True)
         stitched = load(stitched_path)
-        check_chains(stitched, [inst for inst in stitched.getInsts() if inst.getMaster().getName().startswith("SDF")])
+        check_chains(stitched, [inst for inst in stitched.getInsts() if is_scan_flop(inst)])
 
     # threshold voltage mix
     logic = [inst for inst in cells if not re.match(r"^(TAPCELL|TIE|FILLER|DECAP)", inst.getMaster().getName())]
