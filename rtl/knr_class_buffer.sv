@@ -94,10 +94,14 @@ module knr_class_buffer (
   assign owed_after = discard ? owed - 16'd1 : owed;
 
   // The descriptor of a new stripe reaches stripe_classes two cycles after stripe_start, so
-  // at stripe_start it still sizes the stripe that ends. The count saturates.
+  // at stripe_start it still sizes the stripe that ends. The count saturates. From the first
+  // start of frame after a reset, the stripes that end before the marked class is seen are
+  // counted too, so that the classes that they are owed are discarded once it is.
+  logic frame_seen;
+
   always_comb begin
     owed_next = 17'(owed_after);
-    if (sync_state == SYNC_LOCKED && stripe_open) begin
+    if (frame_seen && stripe_open) begin
       owed_next = owed_next + 17'(stripe_classes) - 17'(received) - (store ? 17'd1 : 17'd0);
     end
   end
@@ -155,12 +159,12 @@ module knr_class_buffer (
   end
 
   // After a reset, discard classes up to one with region_user. That one belongs to the
-  // frame whose first stripe runs when it is seen, if that frame started after the reset,
-  // and else waits until a frame starts. A class is looked at only after two cycles with
-  // region_ready low, when the registered copy shows what waits at the port.
+  // first frame that starts after the reset: seen before that frame starts, it waits for
+  // it; seen later, it locks at once with the classes of that frame's ended stripes owed.
+  // A class is looked at only after two cycles with region_ready low, when the registered
+  // copy shows what waits at the port.
   logic hunt_ready;
   logic hunt_user;
-  logic first_stripe;
 
   always_comb begin
     hunt_ready = !region_ready && !ready_previous && region_valid && !region_user;
@@ -169,9 +173,9 @@ module knr_class_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_stripe <= 1'b0;
-    end else if (stripe_start) begin
-      first_stripe <= frame_start;
+      frame_seen <= 1'b0;
+    end else if (frame_start) begin
+      frame_seen <= 1'b1;
     end
   end
 
@@ -184,7 +188,7 @@ module knr_class_buffer (
         SYNC_HUNT: begin
           region_ready <= hunt_ready;
           if (hunt_user) begin
-            sync_state <= (frame_start || (first_stripe && !stripe_start)) ? SYNC_LOCKED : SYNC_HOLD;
+            sync_state <= (frame_start || frame_seen) ? SYNC_LOCKED : SYNC_HOLD;
           end
         end
         SYNC_HOLD: begin

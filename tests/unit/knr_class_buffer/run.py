@@ -193,8 +193,8 @@ def build_scenario(generator):
     scenario.reset(reset_cycle, generator.randint(2, 6))
     send(k1, lambda row, col: reset_cycle + 10, first_user=True)
 
-    # Marked class near the end of the first stripe of frame P. One seen after the first pixel
-    # of P's second stripe waits for frame Q, so P's own classes then fill Q and R.
+    # Marked class near the end of the first stripe of frame P. One seen after P's second stripe
+    # starts locks there, with P's first stripe's classes owed and discarded.
     for offset, behind in STRIPE_END_CASES:
         p0 = scenario.stripe(64, 32, 48, 1)
         p1 = scenario.stripe(64, 32, 48, 0)
@@ -211,6 +211,31 @@ def build_scenario(generator):
         if seen <= p1.first_pixel:
             send(q1, lambda row, col: q1.first_pixel, first_user=True)
             send(r1, lambda row, col: r1.first_pixel, first_user=True)
+
+    # A first frame whose classes come more than a stripe late after a reset: in frames of two
+    # stripes from inside the second stripe, and in frames of one stripe from inside the next
+    # frame. Its ended stripes' classes are discarded and every later frame gets its own.
+    for two_stripes in (True, False):
+        for lag in (5, 30, 300):
+            old0 = scenario.stripe(64, 32, 200, 1)
+            send(old0, lambda row, col: old0.first_pixel, first_user=True)
+            reset_cycle = old0.slot_cycle(generator.randint(2, 12))
+            reset_length = generator.randint(4, 9)
+            scenario.reset(reset_cycle, reset_length)
+            if two_stripes:
+                # the classes of the old frame's second stripe, which never runs
+                scenario.offer(reset_cycle + reset_length + 1, old0.classes)
+            frames = []
+            for _ in range(3):
+                frames.append([scenario.stripe(64, 32, 200, 1)])
+                if two_stripes:
+                    frames[-1].append(scenario.stripe(64, 32, 200, 0))
+            late_from = frames[0][1].first_pixel if two_stripes else frames[1][0].first_pixel
+            for number, stripe in enumerate(frames[0]):
+                send(stripe, lambda row, col: late_from + lag, first_user=number == 0)
+            for frame in frames[1:]:
+                for number, stripe in enumerate(frame):
+                    send(stripe, lambda row, col, stripe=stripe: stripe.first_pixel, first_user=number == 0)
 
     return scenario.stripes, scenario.resets, scenario.classes
 
@@ -266,16 +291,14 @@ def find_locks(errors, transfers, taken_at, intervals, stripes, classes):
             continue
         seen = max(classes[marked][0], taken_at.get(marked - 1, -1) + 1, last + 1)
 
-        # pair with the running first stripe of a frame that started after the reset, else wait
-        owner = max((n for n, stripe in enumerate(stripes) if stripe.begin <= seen + 1), default=None)
-        following = stripes[owner + 1].begin if owner is not None and owner + 1 < len(stripes) else NEVER
-        paired = (owner is not None and stripes[owner].frame_start != 0 and stripes[owner].begin > last
-                  and seen + 1 < following)
+        # The marked class belongs to the first frame that starts after the reset. Seen once that
+        # frame has started, it locks at once, with the classes of the frame's ended stripes owed;
+        # seen earlier, it waits for the frame's start.
+        owner = next((n for n, stripe in enumerate(stripes) if stripe.frame_start and stripe.begin > last), None)
+        paired = owner is not None and stripes[owner].begin <= seen + 1
         if paired:
             lock = seen + 1
         else:
-            owner = next((n for n, stripe in enumerate(stripes)
-                          if stripe.frame_start and stripe.begin >= seen + 2), None)
             lock = stripes[owner].begin if owner is not None else NEVER
         taken = taken_at.get(marked)
         if lock >= stop:
@@ -294,7 +317,8 @@ def find_locks(errors, transfers, taken_at, intervals, stripes, classes):
             errors.append(f"class {marked} with region_user waiting from {seen} taken at {taken}, expected "
                           f"{stripes[owner].first_pixel + 4}, four cycles after the first pixel of stripe "
                           f"{owner}")
-        periods.append((lock, stop, owner, marked, paired))
+        running = max(n for n, stripe in enumerate(stripes) if stripe.begin <= lock) if paired else owner
+        periods.append((lock, stop, owner, marked, paired, running - owner))
     return periods
 
 
@@ -344,7 +368,7 @@ def check(trace, stripes, classes):
     owed = 0
     owed_two = 0
     stalls = 0
-    for lock, stop, owner, marked, _ in periods:
+    for lock, stop, owner, marked, *_ in periods:
         run = [transfer for transfer in transfers if transfer[0] >= lock and transfer[0] + 1 < stop]
         if run and run[0][1] != marked:
             errors.append(f"class {run[0][1]} taken at {run[0][0]} ahead of the marked class {marked}")
@@ -443,7 +467,12 @@ def check(trace, stripes, classes):
 
     # the run must reach every case it is meant to check
     paired = sum(1 for period in periods if period[4])
-    reached = {"lock on a running first stripe": paired, "lock at a frame start": len(periods) - paired,
+    behind = sum(1 for period in periods if period[5] > 0)
+    frames_behind = sum(1 for period in periods
+                        if any(stripe.frame_start for stripe in stripes[period[2] + 1:period[2] + 1 + period[5]]))
+    reached = {"lock on a running stripe": paired, "lock at a frame start": len(periods) - paired,
+               "lock after the first frame's first stripe ended": behind,
+               "lock after a later frame started": frames_behind,
                "late row": len(expected_events), "row past its deadline at the lock": quiet,
                "stored class": stored, "owed class": owed, "class owed over two stripe starts": owed_two}
     for case, count in reached.items():
@@ -451,7 +480,7 @@ def check(trace, stripes, classes):
             errors.append(f"the run reached no {case}")
     summary = (f"{len(transfers)} classes taken, {owed} owed and discarded, {len(late)} late rows, "
                f"{len(events)} underrun events, {looked} look-ups ({stored} of stored classes), "
-               f"{len(periods)} locks ({paired} on a running stripe)")
+               f"{len(periods)} locks ({paired} on a running stripe, {behind} after stripes ended)")
     return errors, summary
 
 
