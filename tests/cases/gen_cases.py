@@ -391,9 +391,12 @@ class Scenario:
         return at + cycles
 
     def stripe(self, start, image, classes, tuser=False, perturb=(), late=None, holds=None, class_at=None,
-               interrupt=None, input_stops=False):
+               interrupt=None, input_stops=False, sent=None):
         """One stripe at the input from cycle `start`; returns (start, end of its slots, descriptor).
-        With `input_stops`, the input of a stripe that the reset at `interrupt` cuts ends at that reset."""
+        With `input_stops`, the input of a stripe that the reset at `interrupt` cuts ends at that reset.
+        With `sent`, the stripe runs on `classes` while the engine sends the class grid `sent`, all of
+        it after the stripe's rows were due: the first frame after a pixel reset whose classes come
+        after the stripe has ended, whose rows take DEFAULT_CLASS without CLASS_UNDERRUN."""
         job = self.jobs
         self.jobs += 1
         sticky = 0
@@ -462,7 +465,13 @@ class Scenario:
         for row in output:
             self.expected.extend(row)
 
-        paired = self.add_classes(job, start, descriptor, classes, frame_start, late_rows, holds or {}, class_at)
+        if sent is None:
+            paired = self.add_classes(job, start, descriptor, classes, frame_start, late_rows, holds or {}, class_at)
+        else:
+            if class_at is None or class_at < start + stripe_slots(height) * period:
+                raise AssertionError(f"{self.name}: stripe {job} sends its classes before it ends")
+            paired = self.add_classes(job, start, descriptor, sent, frame_start, set(range(len(sent))),
+                                      holds or {}, class_at, after_end=True)
         if frame_start:
             self.timeline_event(paired + 64, "class_sync", 0)
 
@@ -479,6 +488,15 @@ class Scenario:
         lanes_end = start + (height + 14) * period
         self.spans.append((start + 3 * period, lanes_end if interrupt is None else min(lanes_end, interrupt)))
         return start, end, descriptor
+
+    def orphan_classes(self, job, grid, at):
+        """Class entries of a stripe that never runs, sent from cycle `at` under the number of stripe
+        `job`, which a reset has cut, so that the bench holds them to no deadline."""
+        for row in range(len(grid)):
+            for column in range(len(grid[0])):
+                idle = self.rng.randint(0, 2)
+                self.classes.append(job << 48 | row << 32 | idle << 16 | grid[row][column])
+        self.command(-1, OP_CLASSES, len(grid) * len(grid[0]), 0, at, 0, f"classes of no stripe, under {job}")
 
     def require_difference(self, alternative, descriptor, rows, reason, classes, measure=True):
         """Fail the generation unless the last stripe's expected pixels differ under `reason`."""
@@ -517,9 +535,10 @@ class Scenario:
             core_end &= ~63
         return Descriptor(x_offset, width, core_start, core_end, frame_width, frame_height, period), broken
 
-    def add_classes(self, job, start, descriptor, classes, frame_start, late_rows, holds, class_at):
+    def add_classes(self, job, start, descriptor, classes, frame_start, late_rows, holds, class_at, after_end=False):
         """Class entries of one stripe, cut into bursts where `holds` delays an entry; returns the cycle
-        from which the block pairs the stripe's classes with it."""
+        from which the block pairs the stripe's classes with it, which `after_end` lets come after the
+        stripe has ended."""
         period = descriptor.line_period
         rows = len(classes)
         columns = len(classes[0])
@@ -560,7 +579,7 @@ class Scenario:
 
         # A marked class that comes after the first pixel pairs as it arrives. Rows due before then take
         # DEFAULT_CLASS without CLASS_UNDERRUN, which is not modelled here.
-        if paired > start + 4 * period:
+        if paired > start + 4 * period and not after_end:
             raise AssertionError(f"{self.name}: stripe {job} marked class at {paired}, after block row 0 was due")
         return paired
 
@@ -1241,7 +1260,80 @@ def class_spill():
         if stripe < 3:
             s.write_descriptor(descriptor, starts[stripe] + 26 * period, deadline=starts[stripe + 1] - 40)
     s.read_status(s.input_free + 400)
+
+    for stripes_in_frame in (2, 1):
+        for group, lag in enumerate(LATE_FIRST_LAGS):
+            late_first_frame(s, stripes_in_frame, lag, group)
+    s.read_status(s.input_free + 400)
     return s
+
+
+LATE_FIRST_LAGS = (5, 30, 300)
+
+
+def late_first_frame(s, stripes_in_frame, lag, group):
+    """A pixel reset in the first stripe of frame 0, then frames 1 to 3, with frame 1's classes sent
+    `lag` cycles after the first pixel of its second stripe, or with frames of one stripe after the
+    first pixel of frame 2. Frame 1's stripes that have ended run on DEFAULT_CLASS and their classes are
+    discarded; every stripe after them uses its own classes."""
+    height = 32
+    period = 200
+    frame_width = 64 * stripes_in_frame
+    descriptors = [Descriptor(64 * index, 64, 64 * index, 64 * (index + 1), frame_width, height, period)
+                   for index in range(stripes_in_frame)]
+    gap = minimum_gap(descriptors[0])
+    seed = 11100 + 10 * group + 100 * stripes_in_frame
+    s.note(f"late {stripes_in_frame}/{lag}", s.input_free + 100)
+
+    # frame 0: its classes from its first pixel, a reset in its first stripe, its second stripe never sent
+    s.write_descriptor(descriptors[0], registers=s.changed_descriptor_registers(descriptors[0]))
+    start = max(s.input_free, s.csr_free) + 200
+    reset = start + (3 + 4 * group) * period + 37 * (group + 1)
+    hold = (4, 6, 9)[group]
+    image = FrameImage(seed, frame_width, height)
+    grid = random_classes(s.rng, 64, height, choices=range(1, 16))
+    job = s.jobs
+    s.stripe(start, image.region(0, 64), grid, tuser=True, class_at=start, interrupt=reset, input_stops=True)
+    if s.csr_free > reset - 100:
+        raise AssertionError(f"{s.name}: register port busy at the reset of lag {lag}")
+    released = s.pix_reset(reset, hold)
+    s.csr_free = released
+    if stripes_in_frame == 2:
+        s.orphan_classes(job, random_classes(s.rng, 64, height, choices=range(1, 16)), released + 1)
+
+    # the threshold registers again, and frames 1 to 3 at the earliest legal starts
+    set_gains(s, [200 + 250 * index for index in range(16)], released)
+    s.write_descriptor(descriptors[0], registers=s.changed_descriptor_registers(descriptors[0]))
+    first = s.csr_free + 100 + 50 * group
+    starts = [first + gap * index for index in range(3 * stripes_in_frame)]
+    grids = [random_classes(s.rng, 64, height, choices=range(1, 16)) for _ in starts]
+    late_from = starts[1] + lag
+    default = [[s.registers[DEFAULT_CLASS]] * 4 for _ in range((height + 15) // 16)]
+    for index, start in enumerate(starts):
+        frame, stripe = divmod(index, stripes_in_frame)
+        descriptor = descriptors[stripe]
+        image = FrameImage(seed + 1 + frame, frame_width, height)
+        rows = image.region(64 * stripe, 64)
+        alternative = copy.deepcopy(s.block)
+        if stripe == 0:
+            alternative.start_of_frame()
+        if index == 0:
+            # ended before frame 1's classes come
+            s.stripe(start, rows, default, tuser=True, sent=grids[index], class_at=late_from)
+            s.require_difference(alternative, descriptor, rows, "its own classes", grids[index])
+            s.read_status(start + 20 * period)
+        elif index < stripes_in_frame:
+            s.stripe(start, rows, grids[index], class_at=late_from)
+            s.require_difference(alternative, descriptor, rows, "DEFAULT_CLASS", default)
+        else:
+            s.stripe(start, rows, grids[index], tuser=stripe == 0, class_at=max(start, late_from))
+            s.require_difference(alternative, descriptor, rows, "the classes of the frame before",
+                                 grids[index - stripes_in_frame])
+            s.read_status(start + 20 * period)
+        if index + 1 < len(starts):
+            following = descriptors[(index + 1) % stripes_in_frame]
+            s.write_descriptor(following, start + 26 * period, deadline=starts[index + 1] - 40,
+                               registers=s.changed_descriptor_registers(following))
 
 
 CLASS_LAGS = (-40, -16, -8, -4, -3, -2, -1, 0, 1, 2, 3, 5, 8, 16, 40, 120, 300, 500)
