@@ -90,8 +90,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - N1
      - Region classes stay misaligned for good after a reset of the pixel domain alone, since a class's block is known only by counting.
      - serious
-     - A ``region_user`` input marks the first class of each frame. After a reset the block discards classes until a marked one and pairs it with the frame whose first stripe runs when it arrives, or else holds it until the next start of frame, and uses ``DEFAULT_CLASS`` meanwhile.
-     - bench runs ``reset_pix`` and ``class_lag``, the class buffer's unit bench
+     - A ``region_user`` input marks the first class of each frame. After a reset the block discards classes until a marked one and pairs it with the first frame that starts after the reset, however late it comes: it holds it until that frame starts, or, if stripes of that frame have already ended, discards the classes still owed to them. It uses ``DEFAULT_CLASS`` meanwhile.
+     - bench runs ``reset_pix``, ``class_lag`` and ``class_spill``, the class buffer's unit bench
    * - N2
      - A Catmull-Rom undershoot between a flat and a noisy tile gives a negative threshold, which amplifies the coefficient.
      - serious

@@ -12,7 +12,7 @@ Main is **not signed off**. Run r19 laid out the repaired region-class buffer wi
 
 Release 1.1 (run r17) is the last design signed off with SIGNOFF PASS, and its lane two input stage was the one missed target.
 
-The RTL is frozen. Since run r08 it changed under the freeze three times, with the reason in each commit: the threshold lanes look up their horizontal weights ahead of the input register (stage slack), four control registers got a reset (the four-state run of the r08 netlist read an SRAM at an unknown address), and the class buffer discards the classes a stripe is still owed after the next stripe starts and pairs the first class after a pixel reset with the frame whose first stripe is running (two faults that put the class stream out of step for good).
+The RTL is frozen. Since run r08 it changed under the freeze four times, with the reason in each commit: the threshold lanes look up their horizontal weights ahead of the input register (stage slack), four control registers got a reset (the four-state run of the r08 netlist read an SRAM at an unknown address), the class buffer discards the classes a stripe is still owed after the next stripe starts (a fault that put the class stream out of step for good), and the class buffer pairs the first marked class after a pixel reset with the first frame that starts after the reset, however late it comes, discarding the classes owed to that frame's ended stripes (a first frame whose classes came more than a stripe late left every later frame one frame behind).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -76,7 +76,8 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`, with the hand-off views of 
 - The grid's M8 lines stand 70 nm apart, under the deck's long-edge M8 spacing of up to 1 um. The sign-off counts that rule among the classes that stock blocks break, and the technology's own 40 nm is met. Run r16 tried M8 lines 1.89 um wide at the long-edge spacing: they cleared the rule in four windows, but the SRAM stack pads keep such lines off the SRAMs and the drop rose to 7.7% on VDD, so the grid stays as it is (design review P2).
 - Each SRAM moves up its channel's tree only while its inputs keep 20 ps of setup slack before the tree stage's repair. `u_l2_line` and `u_grid0` stop there with inputs still under the 10 ps hold margin, which the repair buffers, and the SRAMs' gates load the higher levels of the tree, whose mean insertion delay rose by 9 ps in r14. The stitched chains differ in length by up to 28 flops.
 - No test kills mutants 4, 90, 94, 107 and 111, so they rest on their proofs. Those of 94, 107 and 111 hold for armed descriptors that keep the frame-height and line-period rules, and those of 107 and 111 for `rst_pix_n` held low for four cycles, as the specification and the interface require. The proofs of 94 and 107 take a fetch of lane two as granted by its third cycle, which rests on the grid unit's grant logic as read, not as proved. The row gaps and column bounds of lane two's input that the proof of 94 needs are proved from the stripe control on, counted in cycles of the gated unit clocks. Mutants 4 and 90 differ only for a committed frame height of zero, which breaks the descriptor rules and whose stripe timing the specification leaves undefined.
-- A class with `region_user` that belongs to a frame whose first pixel came before a pixel reset is paired with a later frame, and the stream then stays one frame behind until the next reset. The interface tells the engine not to send one. The bench case `class_lag` covers 8 of the 41 lags from -40 to 0 (the bench's pixel memory holds no more), and the class buffer's unit bench covers every lag of the sweep.
+- A class with `region_user` that belongs to a frame whose first pixel came before a pixel reset, or to a frame whose first stripe the block drops because its first pixel comes within the three cycles in which the reset ends, is paired with the next frame that the block starts, and the stream then stays one frame behind until the next reset. The interface tells the engine not to send one. The bench case `class_lag` covers 8 of the 41 lags from -40 to 0 (the bench's pixel memory holds no more), and the class buffer's unit bench covers every lag of the sweep.
+- After a pixel reset the count of classes owed to the first frame's ended stripes saturates at 65,535, as in a stream in step; a first frame whose classes come later than that stays out of step. A late first frame is covered by `class_spill` at lags 5, 30 and 300, in frames of two 64-pixel stripes and of one, and by the class buffer's unit bench at the same lags; no longer lag is run.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
 - Hold inside the block is met by +4.6 ps in the sign-off, below the ECO's 5 ps repair margin.
 - The early models are the late ones with each output's table lowered by one measured spread, so they keep the late tables' slope against load and their late transitions. `check_handoff_timing.tcl` compares them at one load (5.76 fF) only.
