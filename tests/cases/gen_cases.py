@@ -577,8 +577,9 @@ class Scenario:
             self.command(-1, OP_CLASSES, size, 0, time, 0, f"classes of stripe {job}")
         self.class_free = start + period
 
-        # A marked class that comes after the first pixel pairs as it arrives. Rows due before then take
-        # DEFAULT_CLASS without CLASS_UNDERRUN, which is not modelled here.
+        # A marked class after a reset that comes after the first pixel locks the stream as it arrives.
+        # Rows due before then take DEFAULT_CLASS without CLASS_UNDERRUN, which is modelled here only
+        # for a stripe that ends before its classes come (`sent` in stripe()).
         if paired > start + 4 * period and not after_end:
             raise AssertionError(f"{self.name}: stripe {job} marked class at {paired}, after block row 0 was due")
         return paired
