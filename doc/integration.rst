@@ -29,11 +29,11 @@ file                       corner  mode   content
 
 Each timing model is written in an OpenROAD session of its own, because with several corners loaded the fast model would take the slow clock-to-output delays. The models are timed on the propagated clock tree, without the SDC's port drivers (so your drivers are not counted twice) and without derates. Apply your own on-chip-variation derates at the top. Every port is registered inside the block, so no port arc passes through an SRAM.
 
-Each corner has two models with the same cell, ports and input arcs. The late model (``kuopio_nr_SS.lib``, ``kuopio_nr_FF.lib``) gives each output the late clock-to-output delay, and the early model (``kuopio_nr_SS_min.lib``, ``kuopio_nr_FF_min.lib``) the early one. Read the late model for setup and the early model for hold at the same corner, for example with ``read_liberty -corner FF -max`` and ``-min`` in OpenSTA. The model writer gives the late delay only, so the early model is the late one with each output's table lowered by the spread between its late and early arrival in the block, up to 30.1 ps at SS (``region_ready``) and 17.7 ps at FF (``scan_out[14]``) in run r19. The early tables keep the late tables' slope against load, and the spread is measured without load on the pin.
+Each corner has two models with the same cell, ports and input arcs. The late model (``kuopio_nr_SS.lib``, ``kuopio_nr_FF.lib``) gives each output the late clock-to-output delay, and the early model (``kuopio_nr_SS_min.lib``, ``kuopio_nr_FF_min.lib``) the early one. Read the late model for setup and the early model for hold at the same corner, for example with ``read_liberty -corner FF -max`` and ``-min`` in OpenSTA. The model writer gives the late delay only, so the early model is the late one with each output's table lowered by the spread between its late and early arrival in the block, up to 34.1 ps at SS (``region_ready``) and 18.0 ps at FF (``scan_out[14]``) in run r20. The early tables keep the late tables' slope against load, and the spread is measured without load on the pin.
 
 Note two limits of the models. The clock-to-output delays leave out the short wire from the output buffer to the pin, which adds about 3 ps in the block's own timing, so the models may lie up to 5 ps below the block's own timing there, never above it in the early model. The models cover the functional mode only.
 
-Hold inside the block is met with little to spare, +4.6 ps in run r19 under the block's own 5% on-chip variation and 8 ps hold uncertainty. If your sign-off applies larger derates or uncertainty, time the block alone from its netlist and SPEF with the hand-off SDC and your margins, because the models do not show its internal paths.
+Hold inside the block is met with little to spare, +0.8 ps in run r20 under the block's own 5% on-chip variation and 8 ps hold uncertainty. If your sign-off applies larger derates or uncertainty, time the block alone from its netlist and SPEF with the hand-off SDC and your margins, because the models do not show its internal paths.
 
 The SDC files are the block's own constraints for timing the block flat from its netlist and SPEF. They read no other file. Their port delays name a register inside the block as the reference pin, so they cannot be used at the top.
 
@@ -91,21 +91,21 @@ Power
 
 The supply pins are the block's M9 straps, which run north to south over the whole core, 1.6 um wide, with VDD and VSS alternating every 2.7 um. The abstract lists every strap as a rectangle of the pin ``VDD`` or ``VSS``. The straps reach the cell rails and the SRAM supply pins through the M8 lines and via stacks of the block.
 
-The block's IR figure holds for one arrangement of the SoC's bumps over it. The bumps stand on a 50 um grid of 8 columns and 3 rows, centred on the outline, at x = 26.798 + 50 i um (i = 0 to 7) and y = 18.850 + 50 j um (j = 0 to 2). VDD is at the south-west bump, and VDD and VSS alternate along every row and column, so a bump is VDD where i + j is even. Each bump has a 16 um pad and feeds every M9 strap of its rail that lies at least partly under the pad, at the middle of the overlap. Under that assumption the block's own static drop at SS must stay within 3% of each rail, and the drop in your bumps and package comes on top. Run r19 dropped 2.19% (13.8 mV) at worst, at a register file, so about 5 mV of the 3% is left for your bumps and package if you hold the block to the same limit. An earlier grid of straps 10.8 um apart (run r08) dropped 26.0%. If your bumps lie otherwise over the block, compute the block's drop again with your bump positions as the feed points, which ``scripts/feed_points.py`` writes for the grid above.
+The block's IR figure holds for one arrangement of the SoC's bumps over it. The bumps stand on a 50 um grid of 8 columns and 3 rows, centred on the outline, at x = 26.798 + 50 i um (i = 0 to 7) and y = 18.850 + 50 j um (j = 0 to 2). VDD is at the south-west bump, and VDD and VSS alternate along every row and column, so a bump is VDD where i + j is even. Each bump has a 16 um pad and feeds every M9 strap of its rail that lies at least partly under the pad, at the middle of the overlap. Under that assumption the block's own static drop at SS must stay within 3% of each rail, and the drop in your bumps and package comes on top. Run r20 dropped 2.19% (13.8 mV) at worst, at a register file, so about 5 mV of the 3% is left for your bumps and package if you hold the block to the same limit. An earlier grid of straps 10.8 um apart (run r08) dropped 26.0%. If your bumps lie otherwise over the block, compute the block's drop again with your bump positions as the feed points, which ``scripts/feed_points.py`` writes for the grid above.
 
-The block drew 79.37 mW at SS on the sustained workload in run r19, as the sign-off's power check measures it from the workload's activity. The table splits it by group.
+The block drew 79.25 mW at SS on the sustained workload in run r20, as the sign-off's power check measures it from the workload's activity. The table splits it by group.
 
 =========================  ==========
 group                      power (mW)
 =========================  ==========
 SRAM macros                41.27
 sequential cells           21.44
-clock network              8.54
-combinational cells        8.12
-whole block                79.37
+clock network              8.52
+combinational cells        8.02
+whole block                79.25
 =========================  ==========
 
-Leakage is 2.74 mW of the whole. The SRAM figure rests on the specification's power for each macro size and the macros' own Liberty, so it is an estimate. The activity comes from a run without cell delays, so glitch power is left out.
+Leakage is 2.70 mW of the whole. The SRAM figure rests on the specification's power for each macro size and the macros' own Liberty, so it is an estimate. The activity comes from a run without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -180,38 +180,38 @@ reset              outcome at the ports
 Test
 ----
 
-Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks. Shift at up to 100 MHz on both clocks. The kit's scan flop has only an inverted output, so a bit shifted into a chain leaves it inverted when the chain's length is odd. The flow writes each chain's flops in shift order into ``build/flow/scan_chains.json``. The stitcher links the flops of one clock leaf in a row, so the chains differ in length by up to 28 flops. The lengths below are those of run r19 and change with each run of the flow.
+Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks. Shift at up to 100 MHz on both clocks. The kit's scan flop has only an inverted output, so a bit shifted into a chain leaves it inverted when the chain's length is odd. The flow writes each chain's flops in shift order into ``build/flow/scan_chains.json``. The stitcher links the flops of one clock leaf in a row, so the chains differ in length by up to 37 flops. The lengths below are those of run r20 and change with each run of the flow.
 
 =====  =======  ======  ===============
 chain  clock    length  at ``scan_out``
 =====  =======  ======  ===============
-0      clk_pix  1186    as shifted in
-1      clk_pix  1168    as shifted in
-2      clk_pix  1180    as shifted in
-3      clk_pix  1165    inverted
-4      clk_pix  1173    inverted
-5      clk_pix  1168    as shifted in
-6      clk_pix  1158    as shifted in
-7      clk_pix  1176    as shifted in
-8      clk_pix  1171    inverted
+0      clk_pix  1175    inverted
+1      clk_pix  1189    inverted
+2      clk_pix  1152    as shifted in
+3      clk_pix  1181    inverted
+4      clk_pix  1166    as shifted in
+5      clk_pix  1165    inverted
+6      clk_pix  1183    inverted
+7      clk_pix  1172    as shifted in
+8      clk_pix  1159    inverted
 9      clk_pix  1168    as shifted in
-10     clk_pix  1172    as shifted in
-11     clk_pix  1175    inverted
-12     clk_pix  1177    inverted
-13     clk_pix  1163    inverted
-14     clk_pix  1166    as shifted in
+10     clk_pix  1173    inverted
+11     clk_pix  1177    inverted
+12     clk_pix  1183    inverted
+13     clk_pix  1159    inverted
+14     clk_pix  1155    inverted
 15     clk_csr  73      inverted
 =====  =======  ======  ===============
 
 Estimates
 ---------
 
-The SRAMs have a typical view only, which every corner reads. Their timing is derated by 10% each way at every corner, so the internal paths through them are estimates, while the port arcs are not, since every port is registered. Their power (41.3 mW of the 79.4 mW in run r19) and the IR drop that rests on it are estimates too.
+The SRAMs have a typical view only, which every corner reads. Their timing is derated by 10% each way at every corner, so the internal paths through them are estimates, while the port arcs are not, since every port is registered. Their power (41.3 mW of the 79.3 mW in run r20) and the IR drop that rests on it are estimates too.
 
 Netlist against the RTL
 -----------------------
 
-The sign-off's ``rtl`` check compares the routed netlist with the RTL, with ``scan_en`` low. It pairs no clone of a register with an enable, and the flow cloned 13 such registers of the vertical filters in run r19, so on r19's own database it fails 759 registers that the clones feed, and it stands open in the pending list. Each clone takes its original's D net on a copy of its original's clock gate, which ``scripts/check_clones.py`` checks for every clone. On a copy of the final database with the 15 clones merged back into their originals, the check proved every output, every register's clock and reset and every SRAM input equal, and left 28 points undecided: product bits of the four horizontal lifting filters' multipliers (``u_l1a_h.stage10_product``, ``u_l1s_h.stage1_product``, ``u_l2a_h.stage10_product``, ``u_l2s_h.stage1_product``) bits of each lane's ``engine_weight`` and ``column_offset``, and one bit of ``u_grid.stage5_outer``. These rest on 64 random runs of 20,000 cycles, which showed no difference, and on the gate-level bench runs. The scan outputs are not compared.
+The sign-off's ``rtl`` check compares the routed netlist with the RTL, with ``scan_en`` low. On the final database of run r20 it proved every output, every register's clock and reset and every SRAM input equal, the 6 clones of enable registers among the registers, and left 29 points undecided: product bits of the four horizontal lifting filters' multipliers (``u_l1a_h.stage10_product``, ``u_l1s_h.stage1_product``, ``u_l2a_h.stage10_product``, ``u_l2s_h.stage1_product``) and bits of each lane's ``engine_weight``; six register bits of the RTL (of the lanes' ``column_offset`` and ``u_grid.stage5_outer``) have no partner in the netlist. The undecided points rest on 64 random runs of 20,000 cycles, which showed no difference, and on the gate-level bench runs. The scan outputs are not compared. Each clone takes its original's D net on a copy of its original's clock gate, which ``scripts/check_clones.py`` checks for every clone. On run r19's database the same check paired none of 13 such clones and failed; ``scripts/merge_clones.py`` writes a copy with the clones merged back, on which it passed there.
 
 Checks of the views
 -------------------

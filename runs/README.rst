@@ -206,3 +206,13 @@ Each row is one run that decided something. Slack is at the slow corner (SS) in 
      - 0 beyond the stock classes
      - 109,189 synthesized, 114,378 placed
      - 53,255 core, 16,729 cells
+   * - `r20 <r20-late-first-frame.rst>`_
+     - 29ad77d from a clean checkout on 8 threads (116 minutes to the views)
+     - GDS, views and the whole sign-off: SIGNOFF FAIL on ``clocks`` (TT clock slew 66.7 ps on two gated nets); ``rtl`` passes; stage slack outside the window in three stages
+     - +9.5 (extracted)
+     - 0
+     - +0.8
+     - 0
+     - 0 beyond the stock classes
+     - 108,958 synthesized, 113,939 placed
+     - 53,255 core, 16,702 cells

@@ -4,11 +4,11 @@ Kuopio-NR is the region-adaptive wavelet luma denoiser of the camera SoC's ISP, 
 
 ![Routed layout: nine SRAMs along the north edge, signal wiring in the four channels below them](runs/kuopio_nr_routed.png)
 
-The picture is the routed design of run r19, the layout of the repaired class stream (cell and SRAM outlines, signal wiring on M2 to M7, M9 supply straps). The placed design of run r13 (the same picture as that of run r11), with its cells coloured by unit, is in `runs/kuopio_nr_placed.png`.
+The picture is the routed design of run r20, the layout of the repaired pairing of the first frame after a pixel reset (cell and SRAM outlines, signal wiring on M2 to M7, M9 supply straps). The placed design of run r13 (the same picture as that of run r11), with its cells coloured by unit, is in `runs/kuopio_nr_placed.png`.
 
 ## Status
 
-Main is **not signed off**. Run r19 laid out the repaired region-class buffer with one `make signoff` from a clean checkout of commit 895f9a3 with an empty build folder, on 8 threads (136 minutes to the hand-off views), and the sign-off and the project's scripts ran again on that database at commit f0e389f, whose flow inputs are those of 895f9a3. The sign-off gives **SIGNOFF OPEN** there: 27 checks pass, and the `rtl` check is open on a `tool:` row of `signoff/pending`. That check pairs no clone of a register with an enable, and the flow cloned 13 such registers in this layout. With the clones merged back into their originals on a copy of the final database, the same check passed 7 of 7 items. `scripts/check_clones.py` stands in for it and holds every clone to its original. Two targets of the specification are missed, and both stand in `signoff/pending`: the stage-slack window, with lane two's input stage and the column engine's sum stage of both lanes above it, and the sign-off's `rtl` check as above. `make signoff` therefore ended with `1 of 9 steps failed`, the step being `stage_slack`, since the sign-off's open verdict counts as run. The figures below are those of r19 unless the table names another run, and the run table and its records are in `runs/`.
+Main is **not signed off**. Run r20 laid out the class buffer's repaired pairing of the first frame after a pixel reset with one `make signoff` from a clean checkout of commit 29ad77d with an empty build folder, on 8 threads (116 minutes to the hand-off views). Its flow inputs are those of every later commit up to the one that states these figures. The sign-off gives **SIGNOFF FAIL** there: 27 checks pass, and `clocks` fails on the clock slew at TT, 66.7 ps against the limit of 60 ps on the 35 clock pins of two gated leaf nets. The `rtl` check passed 7 of 7 items on r20's own database, so its `tool:` row of r19 is gone. Three targets of the specification are missed, and all stand in `signoff/pending` with their figures: the TT clock slew of those two nets, the stage-slack window, with lane two's input stage and the column engine's sum stage of both lanes above it, and, through them, the sign-off verdict. `make signoff` ended with `2 of 9 steps failed`, the sign-off and `stage_slack`. The pending rows for the clock slew were committed after the run, so a sign-off run now gives OPEN on those items instead of FAIL. The figures below are those of r20 unless the table names another run, and the run table and its records are in `runs/`. The flow's ECO stage is its own generic one, so no ECO script or metal patch of an earlier layout stands in the tree.
 
 Release 1.1 (run r17) is the last design signed off with SIGNOFF PASS, and its lane two input stage was the one missed target.
 
@@ -16,44 +16,45 @@ The RTL is frozen. Since run r08 it changed under the freeze four times, with th
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| pixel clock, slow corner (SS, 0.63 V, 100 C), OCV 5%, setup uncertainty 28 ps | 943 ps | routed, extracted: setup WNS +8.8 ps, TNS 0, in every mode and corner | r19 at 895f9a3 |
-| hold at every corner, uncertainty 8 ps | met | +4.6 ps at the worst mode and corner (FF) | r19 at 895f9a3 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met (one slew miss after routing is repaired by the ECO) | r19 at 895f9a3 |
-| clock pin slew at TT | at most 60 ps | 50.9 ps | r19 at 895f9a3 |
-| static IR drop at SS, bumps on the 50 um grid | at most 3% a rail | 2.19% (13.8 mV) at a register file; an estimate, since the SRAMs have a typical view only | r19 at 895f9a3 |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock classes (43,502 in the stock classes, most of them the deck's long-edge M8 spacing between the grid's M8 lines; a grid within that rule dropped 7.7% in run r16) | r19 at 895f9a3 |
-| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r19 at 895f9a3 |
-| power at SS on the workload | estimate | 79.4 mW: 41.3 mW in the SRAM macros, 21.4 mW sequential, 8.5 mW in the clock network and 8.1 mW combinational, with 2.7 mW of leakage in all | r19 at 895f9a3 |
-| netlist against the RTL (sign-off `rtl`) | equal | open, on a `tool:` row: the check pairs none of the 13 clones of enable registers and fails 759 registers that they feed; with the 15 clones merged back into their originals on a copy of the final database it passes 7 of 7 items, with 28 points on 64 random runs of 20,000 cycles; `scripts/check_clones.py` passes 6 of 6 | r19 at 895f9a3, open |
-| throughput of the sustained workload | 1000 pixels per 1000 cycles | 1000 | signoff `bench`, r19 at 895f9a3 |
-| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 75% (15 of 20); all seven survivors are proved equivalent by `make prove-mutants` | r19 at 895f9a3; proofs at 7c0a092 |
-| outline | about 3:1, die at most 55,600 um2 | core 399.276 x 133.380 um (2.99:1), die 403.596 x 137.700 um (55,575 um2) | r19 at 895f9a3 |
-| starting utilization | 54% | 53.9% | r19 at 895f9a3 |
-| SLVT share | at most 28% of cells | 9.6% of 114,295 cells | r19 at 895f9a3 |
-| cells | about 50,000 planned, 100,000 as the specification's planned size | 109,189 after synthesis, 114,378 placed | r19 at 895f9a3 |
-| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | signoff `coverage`, r19 at 895f9a3 |
-| threshold path latency | at most 21 cycles | 10 cycles through each lane, input and output registers included | r19 at 895f9a3 |
-| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 272.8 ps (three attempts, run r09), and the column engine's sum stage at 236.8 ps in lane one and 259.1 ps in lane two (not attempted) | r19 at 895f9a3, open |
-| keep registers cloned from placed timing | each clone recorded | 15 registers cloned, each held to its original by `scripts/check_clones.py` | r19 at 895f9a3 |
+| pixel clock, slow corner (SS, 0.63 V, 100 C), OCV 5%, setup uncertainty 28 ps | 943 ps | routed, extracted: setup WNS +9.5 ps, TNS 0, in every mode and corner | r20 at 29ad77d |
+| hold at every corner, uncertainty 8 ps | met | +0.8 ps at the worst mode and corner (FF), `u_l2a_v.even_state[43]` to the write data of `u_l2_line` | r20 at 29ad77d |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | r20 at 29ad77d |
+| clock pin slew at TT | at most 60 ps | **missed**: 66.7 ps on `clk_stats_40` (29 flops on one ICGx5) and 65.4 ps on `clk_lane_56` (30 flops), 35 of 17,630 pins over; every other pin at most 52.2 ps. The flow times no TT corner. A probe with both gates in SLVT reached 63.3 and 60.7 ps; a double-row gate or a second gate for half of each net is untried | r20 at 29ad77d, open |
+| static IR drop at SS, bumps on the 50 um grid | at most 3% a rail | 2.19% (13.8 mV) at a register file; an estimate, since the SRAMs have a typical view only | r20 at 29ad77d |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock classes (44,173 in the stock classes, most of them the deck's long-edge M8 spacing between the grid's M8 lines; a grid within that rule dropped 7.7% in run r16) | r20 at 29ad77d |
+| LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r20 at 29ad77d |
+| power at SS on the workload | estimate | 79.3 mW: 41.3 mW in the SRAM macros, 21.4 mW sequential, 8.5 mW in the clock network and 8.0 mW combinational, with 2.7 mW of leakage in all | r20 at 29ad77d |
+| netlist against the RTL (sign-off `rtl`) | equal | equal: 7 of 7 items, with 29 points on 64 random runs of 20,000 cycles; the 6 clones of enable registers are paired; `scripts/check_clones.py` passes 6 of 6 | r20 at 29ad77d |
+| throughput of the sustained workload | 1000 pixels per 1000 cycles | 1000 | signoff `bench`, r20 at 29ad77d |
+| mutants caught | 85% of all, 70% of control logic (sign-off's bars) | 93.3% (28 of 30) and 75% (15 of 20); all seven survivors are proved equivalent by `make prove-mutants` | r20 at 29ad77d; proofs at 0263a08 |
+| outline | about 3:1, die at most 55,600 um2 | core 399.276 x 133.380 um (2.99:1), die 403.596 x 137.700 um (55,575 um2) | r20 at 29ad77d |
+| starting utilization | 54% | 53.8% | r20 at 29ad77d |
+| SLVT share | at most 28% of cells | 8.9% of 113,856 cells | r20 at 29ad77d |
+| cells | about 50,000 planned, 100,000 as the specification's planned size | 108,958 after synthesis, 113,939 placed | r20 at 29ad77d |
+| RTL coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | signoff `coverage`, r20 at 29ad77d |
+| threshold path latency | at most 21 cycles | 10 cycles through each lane, input and output registers included | r20 at 29ad77d |
+| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 260.8 ps (three attempts, run r09), and the column engine's sum stage at 201.6 ps in lane one and 215.4 ps in lane two (not attempted) | r20 at 29ad77d, open |
+| keep registers cloned from placed timing | each clone recorded | 6 registers cloned, each held to its original by `scripts/check_clones.py` | r20 at 29ad77d |
 
-`bash .ci/run` passed 6 of 6 steps from a clean clone with an empty environment in 12.4 minutes at commit 9c45d8e, while the sign-off of run r19 ran beside it. The design is one flat level with no hierarchy, so no flat-timing script is needed.
+`bash .ci/run` passed 6 of 6 steps from a clean clone with an empty environment in 10.4 minutes at commit 0263a08, while the flow of run r20 ran beside it; later commits add a hand-run script, documents and pending rows only. The design is one flat level with no hierarchy, so no flat-timing script is needed.
 
 ## The project's own checks
 
 The sign-off command judges most targets. These scripts cover the rest, and `make signoff` runs them after the whole sign-off. Each prints its progress and fails when it cannot run.
 
-| script | what it checks | latest result (run r19, final design) |
+| script | what it checks | latest result (run r20, final design) |
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization, outline, SRAM row and orientation, keep-outs, pin sides, routing layers, supply straps, scan flops, SLVT share, and the traced scan chains against the chain file: 16 chains, 0 to 14 on `clk_pix` and 15 on `clk_csr`, every scan flop on exactly one, none ending on a synchronizer's first stage | 26 of 26; in CI on the placed and stitched databases |
 | `scripts/stage_slack.tcl` | worst setup slack of each stage of the lanes and lifting filters at SS, the lanes' column engine among them, with the storage list | `124 passed, 3 failed`: lane two's stage 0 and both lanes' engine sum above the window |
-| `scripts/check_clones.py` | every clone register against its original: cell, D net, clock gate and scan enable | 6 of 6, 15 clones |
+| `scripts/check_clones.py` | every clone register against its original: cell, D net, clock gate and scan enable | 6 of 6, 6 clones |
+| `scripts/merge_clones.py` | run by hand: writes a copy of a database with every clone merged back into its original, for the sign-off's `rtl` check | 6 clones merged on r20's final database; the check passed 7 of 7 on the copy |
 | `scripts/threshold_latency` | cycles through each threshold lane, measured in simulation | 10 cycles, bound 21 |
 | `scripts/xcheck` | four-state Icarus run in which no control output and no SRAM enable, write enable or enabled address is unknown after reset | passes on the final netlist (9 SRAMs, 11 ports); fails on the r08 netlist with 7 pins |
 | `scripts/scan_shift` | shift through every scan chain of a netlist | 16 of 16 chains on the final netlist |
 | `scripts/feed_points.py` | IR feed points on the 50 um bump grid, written into the sign-off configuration | 40 VDD and 38 VSS points; `make check-feed-points` holds the committed set to the power grid |
-| `scripts/check_handoff_layout.py`, `scripts/check_handoff_timing.tcl`, `scripts/check_pin_access.tcl` | the LEF's outline and pins against the GDS; the late and early Liberty models' port arcs against the block's own timing at SS and FF; the abstract routed at the top by OpenROAD (`make check-handoff`) | 4 of 4 on the views of r19: 7 of 7 timing checks at each corner, 149 of 149 pins routed to 0 violations |
-| `scripts/clock_report.tcl` | insertion delay and skew of both clocks at the port registers, for the integration notes | run on r19's final database |
-| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order and row gaps of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 50 of 50 at 7c0a092 (mutants 4, 19, 90, 94, 105, 107, 111) |
+| `scripts/check_handoff_layout.py`, `scripts/check_handoff_timing.tcl`, `scripts/check_pin_access.tcl` | the LEF's outline and pins against the GDS; the late and early Liberty models' port arcs against the block's own timing at SS and FF; the abstract routed at the top by OpenROAD (`make check-handoff`) | 4 of 4 on the views of r20: 7 of 7 timing checks at each corner, 149 of 149 pins routed to 0 violations |
+| `scripts/clock_report.tcl` | insertion delay and skew of both clocks at the port registers, for the integration notes | run on r20's final database |
+| `tests/mutants/run` | equivalence proofs of surviving mutants, and of the input order and row gaps of lane two from the stripe control on, each with a control that must fail (`make prove-mutants`) | 50 of 50 at 0263a08 (mutants 4, 19, 90, 94, 105, 107, 111) |
 
 ## Release 1.1
 
@@ -79,10 +80,11 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`, with the hand-off views of 
 - A class with `region_user` that belongs to a frame whose first pixel came before a pixel reset, or to a frame whose first stripe the block drops because its first pixel comes within the three cycles in which the reset ends, is paired with the next frame that the block starts, and the stream then stays one frame behind until the next reset. The interface tells the engine not to send one. The bench case `class_lag` covers 8 of the 41 lags from -40 to 0 (the bench's pixel memory holds no more), and the class buffer's unit bench covers every lag of the sweep.
 - After a pixel reset the count of classes owed to the first frame's ended stripes saturates at 65,535, as in a stream in step; a first frame whose classes come later than that stays out of step. A late first frame is covered by `class_spill` at lags 5, 30 and 300, in frames of two 64-pixel stripes and of one, and by the class buffer's unit bench at the same lags; no longer lag is run.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
-- Hold inside the block is met by +4.6 ps in the sign-off, below the ECO's 5 ps repair margin.
+- Hold inside the block is met by +0.8 ps in the sign-off of r20, below the ECO's 5 ps repair margin; the ECO left the path from `u_l2a_v.even_state[43]` to `u_l2_line` there.
+- Two gated leaf nets miss the TT clock slew limit in r20 (66.7 and 65.4 ps against 60 ps). The flow's clock stages time the slow and fast corners only, so a leaf net can leave the limit without any stage seeing it.
 - The early models are the late ones with each output's table lowered by one measured spread, so they keep the late tables' slope against load and their late transitions. `check_handoff_timing.tcl` compares them at one load (5.76 fF) only.
 - The pin access trial routes each pin straight out on its own layer with no other wires at the top, and only with OpenROAD's router, which accepts a wire's overlap with the abstract's obstruction inside the pin. A router that reports every such overlap as a short cannot reach the pins through this abstract.
-- The sign-off's `rtl` check does not pair a clone of an enable register with the RTL, so on r19's own database it fails, and it stands open in `signoff/pending` with `scripts/check_clones.py` in its place. On the database with the clones merged back it leaves 28 points undecided (multiplier product bits of the horizontal filters, bits of the lanes' `engine_weight` and `column_offset`, and one bit of `u_grid.stage5_outer`), which rest on its random runs and the gate-level bench runs. The flow's clone stage cloned 7 registers in r11 to r17 and 15 in r19.
+- The sign-off's `rtl` check failed on r19's clones of enable registers and passed on r20's, which are of the same kind (each takes its original's D net); what separates them was not found, so a later layout may fail it again. `scripts/check_clones.py` runs in `make signoff`, and `scripts/merge_clones.py` writes a copy with the clones merged back for the check. The check leaves 29 points undecided on r20 (multiplier product bits of the horizontal filters and bits of the lanes' `engine_weight`), which rest on its random runs and the gate-level bench runs. The flow's clone stage cloned 7 registers in r11 to r17, 15 in r19 and 6 in r20.
 - The column engine's sum stage holds only a 20-bit add and ends above the stage-slack window in both lanes. No change to the engine's pipeline has been tried.
 
 ## Using it
