@@ -112,23 +112,23 @@ Clocks
 
 ``clk_pix`` runs at 943 ps and ``clk_csr`` at 10 ns, asynchronous to each other. Both enter as plain clock pins with no generated clock inside. In scan shift both run at 10 ns. The tree of ``clk_pix`` runs along the south strip from the pin at the middle of the south edge.
 
-The insertion delay is the arrival of the rising edge at a register's clock pin after an ideal edge at the block's pin, midway between the early and late analysis, without derates, as in the timing models. The table gives it at the port registers, which are the registers that the ports' paths start or end on, and at every register of each clock. Skew is the spread between the earliest and latest register of a row. Clock gates and SRAMs are not counted. The figures come from ``scripts/clock_report.tcl`` on the final database of run r19. Each SRAM is clocked ahead of the registers that write it, so that its inputs meet hold (10 to 78 ps ahead of the mean of its channel's registers before routing, in run r14).
+The insertion delay is the arrival of the rising edge at a register's clock pin after an ideal edge at the block's pin, midway between the early and late analysis, without derates, as in the timing models. The table gives it at the port registers, which are the registers that the ports' paths start or end on, and at every register of each clock. Skew is the spread between the earliest and latest register of a row. Clock gates and SRAMs are not counted. The figures come from ``scripts/clock_report.tcl`` on the final database of run r20. Each SRAM is clocked ahead of the registers that write it, so that its inputs meet hold (10 to 78 ps ahead of the mean of its channel's registers before routing, in run r14).
 
 ========  ======================  =========  ==============================  ==============================
 clock     registers               count      SS, min / mean / max (ps)       FF, min / mean / max (ps)
 ========  ======================  =========  ==============================  ==============================
-clk_pix   pixel inputs            15         283.8 / 290.4 / 294.5           186.8 / 191.2 / 200.7
-clk_pix   pixel outputs           15         301.0 / 303.2 / 305.0           203.5 / 205.6 / 207.8
-clk_pix   region port             7          280.1 / 289.1 / 304.3           182.6 / 192.4 / 199.8
-clk_pix   scan ports 0 to 14      30         281.0 / 293.0 / 309.2           186.9 / 197.4 / 210.4
-clk_pix   reset synchronizer      1          303.2                           206.4
-clk_pix   all port registers      68         280.1 / 294.4 / 309.2           182.6 / 197.5 / 210.4
-clk_pix   every register          17,566     266.0 / 302.3 / 326.1           178.1 / 202.0 / 220.9
-clk_csr   all port registers      70         60.2 / 61.8 / 63.9              40.6 / 42.3 / 44.4
-clk_csr   every register          73         60.2 / 61.8 / 63.9              40.6 / 42.3 / 44.4
+clk_pix   pixel inputs            15         284.3 / 290.1 / 291.7           187.3 / 190.9 / 192.0
+clk_pix   pixel outputs           15         284.5 / 286.6 / 288.0           188.9 / 190.7 / 191.9
+clk_pix   region port             7          277.9 / 285.5 / 298.4           183.1 / 189.0 / 200.2
+clk_pix   scan ports 0 to 14      30         262.7 / 275.1 / 298.4           171.3 / 181.7 / 199.0
+clk_pix   reset synchronizer      1          270.8                           181.4
+clk_pix   all port registers      68         262.7 / 282.0 / 298.4           171.3 / 186.4 / 200.2
+clk_pix   every register          17,557     257.9 / 291.0 / 327.3           166.2 / 192.7 / 221.5
+clk_csr   all port registers      70         55.3 / 58.9 / 62.7              36.6 / 39.8 / 43.6
+clk_csr   every register          73         55.3 / 58.9 / 62.7              36.6 / 39.8 / 43.6
 ========  ======================  =========  ==============================  ==============================
 
-The skew at the port registers of ``clk_pix`` is 29.2 ps at SS and 27.9 ps at FF, and that of ``clk_csr`` is 3.7 ps and 3.8 ps. Balance your tree to the mean insertion delay of every register, which is also the reference of the port budgets below. The timing models give the earliest and latest arrival at any clock pin of the block, SRAMs and clock gates included, as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` values.
+The skew at the port registers of ``clk_pix`` is 35.7 ps at SS and 28.9 ps at FF, and that of ``clk_csr`` is 7.4 ps and 7.1 ps. Balance your tree to the mean insertion delay of every register, which is also the reference of the port budgets below. The timing models give the earliest and latest arrival at any clock pin of the block, SRAMs and clock gates included, as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` values.
 
 Port budgets
 ------------
