@@ -63,4 +63,4 @@ The clone stage cloned 6 registers this time, all enable registers of the vertic
 Clock slew at TT
 ----------------
 
-Two gated leaf nets of the leaf stage end above the sign-off's 60 ps clock slew limit at TT: ``clk_stats_40`` (29 flops of ``u_stats`` on the ICGx5 ``u_gate_stats.u_icg_40``) at 66.7 ps and ``clk_lane_56`` (30 flops of both lanes on ``u_gate_lane.u_icg_56``) at 65.4 ps, 35 pins in all. The next gate reaches 52.2 ps. The flow times the slow and fast corners only, so no stage saw them. A probe on the ECO database, timed at TT with the route's SPEF, gave the same 66.7 ps and, with both gates swapped to the SLVT flavour of the same footprint, 63.3 and 60.7 ps: not enough. ICGx5 is the largest single-row gate, so the fixes left are a double-row gate (ICGx8DC) or a second gate for half of each net's flops, each a placement and routing ECO with its own sign-off, or a TT slew check in the flow's clock stages. None was tried in this session. Both items stand in ``signoff/pending``.
+Two gated leaf nets of the leaf stage end above the sign-off's 60 ps clock slew limit at TT: ``clk_stats_40`` (29 flops of ``u_stats`` on the ICGx5 ``u_gate_stats.u_icg_40``) at 66.7 ps and ``clk_lane_56`` (30 flops of both lanes on ``u_gate_lane.u_icg_56``) at 65.4 ps, 35 pins in all. The next gate reaches 52.2 ps. The flow times the slow and fast corners only, so no stage saw them. A probe on the ECO database, timed at TT with the route's SPEF, gave the same 66.7 ps and, with both gates swapped to the SLVT flavour of the same footprint, 63.3 and 60.7 ps: not enough. At TT with the final SPEF, the gates' own outputs are at 44.3 ps (``u_icg_40``) and 54.6 ps (``u_icg_56``), and their clock inputs at 21 ps, so most of the rise is in the wires: 22 ps on ``clk_stats_40``, whose wire is 8.5 fF, against 9 ps on ``clk_grid_129`` (7.5 fF, 30 flops, 52.2 ps). A stronger gate helps little there, and ICGx5 is the largest single-row gate. The fixes left are a second gate for half of each net's flops, placed among them, or rerouting the two nets on wider or higher layers, each a placement or routing ECO with its own sign-off, and a TT slew check in the flow's clock stages. None was tried in this session. Both items stand in ``signoff/pending``.
