@@ -63,4 +63,4 @@ The clone stage cloned 6 registers this time, all enable registers of the vertic
 Clock slew at TT
 ----------------
 
-Two gated leaf nets of the leaf stage end above the sign-off's 60 ps clock slew limit at TT: ``clk_stats_40`` (29 flops of ``u_stats`` on the ICGx5 ``u_gate_stats.u_icg_40``) at 66.7 ps and ``clk_lane_56`` (30 flops of both lanes on ``u_gate_lane.u_icg_56``) at 65.4 ps, 35 pins in all. The next gate reaches 52.2 ps. The flow times the slow and fast corners only, so no stage saw them. A probe on the ECO database, timed at TT with the route's SPEF, gave the same 66.7 ps and, with both gates swapped to the SLVT flavour of the same footprint, 63.3 and 60.7 ps: not enough. At TT with the final SPEF, the gates' own outputs are at 44.3 ps (``u_icg_40``) and 54.6 ps (``u_icg_56``), and their clock inputs at 21 ps, so most of the rise is in the wires: 22 ps on ``clk_stats_40``, whose wire is 8.5 fF, against 9 ps on ``clk_grid_129`` (7.5 fF, 30 flops, 52.2 ps). A stronger gate helps little there, and ICGx5 is the largest single-row gate. The fixes left are a second gate for half of each net's flops, placed among them, or rerouting the two nets on wider or higher layers, each a placement or routing ECO with its own sign-off, and a TT slew check in the flow's clock stages. None was tried in this session. Both items stand in ``signoff/pending``.
+Two gated leaf nets of the leaf stage end above the sign-off's 60 ps clock slew limit at TT: ``clk_stats_40`` (29 flops of ``u_stats`` on the ICGx5 ``u_gate_stats.u_icg_40``) at 66.7 ps and ``clk_lane_56`` (30 flops of both lanes on ``u_gate_lane.u_icg_56``) at 65.4 ps, 35 pins in all. The next gate reaches 52.2 ps. The flow times the slow and fast corners only, so no stage saw them. A probe on the ECO database, timed at TT with the route's SPEF, gave the same 66.7 ps and, with both gates swapped to the SLVT flavour of the same footprint, 63.3 and 60.7 ps: not enough. At TT with the final SPEF, the gates' own outputs are at 44.3 ps (``u_icg_40``) and 54.6 ps (``u_icg_56``), and their clock inputs at 21 ps, so most of the rise is in the wires: 22 ps on ``clk_stats_40``, whose wire is 8.5 fF, against 9 ps on ``clk_grid_129`` (7.5 fF, 30 flops, 52.2 ps). A stronger gate helps little there, and ICGx5 is the largest single-row gate. The fixes left are a second gate for half of each net's flops, placed among them, or rerouting the two nets on wider or higher layers, each a placement or routing ECO with its own sign-off, and a TT slew check in the flow's clock stages. A probe on r20's ECO database then gave each of the two gates a second ICGx5 for the farther half of its flops, legalized only the four gates and routed the 10 changed nets again to 0 violations: the four nets reached 23.4 to 30.8 ps at TT on extracted wires and the worst clock pin of the block 52.2 ps; its hold and setup were not timed, and the split is not yet a stage of the flow or signed off. Both items stand in ``signoff/pending``.

@@ -19,7 +19,7 @@ The RTL is frozen. Since run r08 it changed under the freeze four times, with th
 | pixel clock, slow corner (SS, 0.63 V, 100 C), OCV 5%, setup uncertainty 28 ps | 943 ps | routed, extracted: setup WNS +9.5 ps, TNS 0, in every mode and corner | r20 at 29ad77d |
 | hold at every corner, uncertainty 8 ps | met | +0.8 ps at the worst mode and corner (FF), `u_l2a_v.even_state[43]` to the write data of `u_l2_line` | r20 at 29ad77d |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met | r20 at 29ad77d |
-| clock pin slew at TT | at most 60 ps | **missed**: 66.7 ps on `clk_stats_40` (29 flops on one ICGx5) and 65.4 ps on `clk_lane_56` (30 flops), 35 of 17,630 pins over; every other pin at most 52.2 ps. The flow times no TT corner. The gates' outputs are at 44.3 and 54.6 ps, so most of it is in the nets' wires; a probe with both gates in SLVT reached 63.3 and 60.7 ps; a second gate for half of each net, or rerouting the two nets, is untried | r20 at 29ad77d, open |
+| clock pin slew at TT | at most 60 ps | **missed**: 66.7 ps on `clk_stats_40` (29 flops on one ICGx5) and 65.4 ps on `clk_lane_56` (30 flops), 35 of 17,630 pins over; every other pin at most 52.2 ps. The flow times no TT corner. The gates' outputs are at 44.3 and 54.6 ps, so most of it is in the nets' wires; a probe with both gates in SLVT reached 63.3 and 60.7 ps; a probe that split each net over a second gate routed clean and brought the worst clock pin to 52.2 ps, but it is not in the flow, timed for hold or signed off | r20 at 29ad77d, open |
 | static IR drop at SS, bumps on the 50 um grid | at most 3% a rail | 2.19% (13.8 mV) at a register file; an estimate, since the SRAMs have a typical view only | r20 at 29ad77d |
 | DRC | no class beyond a stock block's | 0 markers beyond the stock classes (44,173 in the stock classes, most of them the deck's long-edge M8 spacing between the grid's M8 lines; a grid within that rule dropped 7.7% in run r16) | r20 at 29ad77d |
 | LVS, routing, antennas | clean | clean (the kit has no antenna rules) | r20 at 29ad77d |
