@@ -17,7 +17,7 @@ SDC := constraints/kuopio_nr.sdc
 export STAGE_DIR := $(BUILD)
 export TMPDIR := /tmp
 
-.PHONY: flow synth floorplan taps pdn scan place repair clone detail leaves stitch cts grt route extract eco finish gds handoff report image image-routed check-floorplan check-feed-points early check-handoff prove-mutants signoff ci
+.PHONY: flow synth floorplan taps pdn scan place repair clone detail leaves stitch cts grt route extract clock_slew eco finish gds handoff report image image-routed check-floorplan check-feed-points early check-handoff prove-mutants signoff ci
 
 flow: report image check-floorplan
 
@@ -82,8 +82,13 @@ extract: route
 	$(STAMP) extract --inputs $(BUILD)/11_route.odb $(COMMON) flow/corners.tcl flow/extract.tcl \
 	  --outputs $(BUILD)/11_route.spef --log $(BUILD)/extract.log -- $(OPENROAD) flow/extract.tcl
 
-eco: extract
-	$(STAMP) eco --inputs $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(COMMON) $(SDC) flow/corners.tcl flow/eco.tcl \
+clock_slew: extract
+	$(STAMP) clock_slew --inputs $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(COMMON) $(SDC) flow/corners.tcl \
+	  flow/clock_slew.tcl --outputs $(BUILD)/11_clock.odb $(BUILD)/11_clock.spef --log $(BUILD)/clock_slew.log -- \
+	  $(OPENROAD) flow/clock_slew.tcl
+
+eco: clock_slew
+	$(STAMP) eco --inputs $(BUILD)/11_clock.odb $(BUILD)/11_clock.spef $(COMMON) $(SDC) flow/corners.tcl flow/eco.tcl \
 	  --outputs $(BUILD)/12_eco.odb --log $(BUILD)/eco.log -- $(OPENROAD) flow/eco.tcl
 
 finish: eco

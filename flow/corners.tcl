@@ -53,3 +53,48 @@ proc extract_wires {spef} {
 proc read_wires {spef} {
   foreach corner {SS FF} { read_spef -corner $corner $spef }
 }
+
+# Each net's pins and their places, to find the nets that an ECO touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+# Unroute the nets whose pins changed or moved since net_pins gave `before`; returns their count
+proc unroute_changed_nets {before} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name items} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr count
+  }
+  return $count
+}
+
+# Route again the nets whose pins changed since net_pins gave `before`, in global and then in
+# detailed routing, connect the supplies and save the database; stops on a routing violation.
+# Reports go to STAGE_DIR/reports under the stage's name.
+proc route_changed_nets {name before odb} {
+  set reports [file join $::env(STAGE_DIR) reports]
+  set rerouted [unroute_changed_nets $before]
+  puts "$name: $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt
+  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "$name: $violations violations after detailed routing"
+  connect_supplies
+  check_supplies
+  save_stage $odb
+  if {$violations > 0} { error "$violations routing violations, see $reports/${name}_drc.rpt" }
+}

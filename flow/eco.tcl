@@ -3,14 +3,14 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set stage_dir $::env(STAGE_DIR)
-load_corners $stage_dir/11_route.odb
+load_corners $stage_dir/11_clock.odb
 set block [ord::get_db_block]
 file mkdir $stage_dir/reports
 
 # read the routed wires' parasitics
 # They are extracted in a session of their own: routed after extraction in one session, the
 # repair found 1.7 million violations and ran out of memory.
-read_wires $stage_dir/11_route.spef
+read_wires $stage_dir/11_clock.spef
 
 # time the routed block with scan_en free, as the tree and routing stages repaired it
 # The wires are read first, so that the port budgets take their reference register from the
@@ -30,21 +30,6 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && $cap_misses == 0} 
   exit
 }
 
-# Each net's pins and their places, to find the nets that repair touches
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $items]
-  }
-  return $pins
-}
-
 # repair against the extracted wires
 set before [net_pins]
 global_route -start_incremental
@@ -56,27 +41,8 @@ repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
 detailed_placement -max_displacement {100 50}
 check_placement -verbose
 
-# unroute the nets whose pins changed or moved
-set after [net_pins]
-set rerouted 0
-dict for {name items} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco.rpt
-
-# route the changes in detail
-detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after detailed routing"
-
-connect_supplies
-check_supplies
-save_stage $stage_dir/12_eco.odb
-if {$violations > 0} { error "$violations routing violations, see $stage_dir/reports/eco_drc.rpt" }
+# route again the nets whose pins changed or moved, and save
+route_changed_nets eco $before $stage_dir/12_eco.odb
 
 # time the result on freshly extracted wires, after the database is saved
 extract_wires $stage_dir/reports/eco_after.spef
