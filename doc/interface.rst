@@ -64,7 +64,7 @@ Region classes
 
 Classes use a valid/ready handshake on ``clk_pix``. The segmentation engine sends ``W / 16`` classes a block row, ``ceil(H / 16)`` block rows a stripe, in the order of the stripe's blocks, and raises ``region_user`` with the first class of each frame. The block accepts the classes of a stripe from its first pixel on, and holds up to four block rows. The last class of block row ``b`` must be taken no later than the ``clk_pix`` edge that samples the first pixel of input line ``16b + 4``. A late block row takes ``DEFAULT_CLASS`` for the whole stripe, its late classes are taken and discarded, and ``CLASS_UNDERRUN`` is set. Classes that a stripe is still owed when the next stripe starts are taken and discarded before the next stripe's own. While no stripe runs and no class is offered, ``region_ready`` keeps its value.
 
-After a reset of the pixel domain, the block counts nothing that came before. It takes and discards classes until one with ``region_user`` high arrives, and leaves that one waiting with ``region_ready`` low. That class belongs to the first frame that the block starts after the reset, however late it comes. If it arrives before that frame starts, it waits and is taken four cycles after the frame's first pixel. If it arrives later, it is taken within four cycles as the frame's first class, and the classes still owed to the stripes that have ended since the frame started are taken and discarded before those of the running stripe, as in a stream in step. A block row whose deadline passed before the marked class was taken takes ``DEFAULT_CLASS`` for its stripe without setting ``CLASS_UNDERRUN``, and until then every block takes ``DEFAULT_CLASS``. A stripe whose first pixel comes within the three ``clk_pix`` cycles in which the reset ends can be dropped, and a frame that it would start is then not started by the block: the engine must send no marked class for such a frame, nor for a frame that started before the reset, since the block would pair it with the next frame that it starts. The count of classes owed saturates at 65,535, more than two frames of 3840 x 2176 pixels.
+After a reset of the pixel domain, the block counts nothing that came before. It takes and discards classes until one with ``region_user`` high arrives, and leaves that one waiting with ``region_ready`` low. That class belongs to the first frame that the block starts after the reset, however late it comes. If it arrives before that frame starts, it waits and is taken four cycles after the frame's first pixel. If it arrives later, it is taken within four cycles as the frame's first class, and the classes still owed to the stripes that have ended since the frame started are taken and discarded before those of the running stripe, as in a stream in step. A block row whose deadline passed before the marked class was taken takes ``DEFAULT_CLASS`` for its stripe without setting ``CLASS_UNDERRUN``, and until then every block takes ``DEFAULT_CLASS``. A stripe whose first pixel comes within the three ``clk_pix`` cycles in which the reset ends can be dropped, and a frame that it would start is then not started by the block: the engine must send no marked class for such a frame, nor for a frame that started before the reset, since the block would pair it with the next frame that it starts. The count of classes owed saturates at 65,535, 1.77 frames of the 4K100 stripes, and a marked class that comes later leaves the stream out of step until the next reset of the pixel domain.
 
 Register port
 -------------

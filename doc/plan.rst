@@ -192,7 +192,7 @@ The last class of block row ``b`` must be taken no later than the ``clk_pix`` ed
 
 The block counts the classes of each stripe. The classes that a stripe is still owed when the next stripe starts are taken and discarded before the new stripe's own, however late they come, so the stream stays in step with the stripes. The new stripe's rows are then judged by their own deadlines.
 
-After a reset of the pixel domain, the block counts nothing that came before. It takes and discards classes until one with ``region_user`` high arrives, and leaves that one waiting with ``region_ready`` low. That class belongs to the first frame that the block starts after the reset, however late it comes. If it arrives before that frame starts, it waits and is taken four cycles after the frame's first pixel. If it arrives later, it is taken within four cycles as the frame's first class, and the classes still owed to the stripes that have ended since the frame started are taken and discarded before those of the running stripe, as in a stream in step. A block row whose deadline passed before the marked class was taken takes ``DEFAULT_CLASS`` for its stripe without setting ``CLASS_UNDERRUN``, and until then every block takes ``DEFAULT_CLASS``. A stripe whose first pixel comes within the three ``clk_pix`` cycles in which the reset ends can be dropped, and a frame that it would start is then not started by the block: the engine must send no marked class for such a frame, nor for a frame that started before the reset, since the block would pair it with the next frame that it starts. The count of classes owed saturates at 65,535, more than two frames of 3840 x 2176 pixels.
+After a reset of the pixel domain, the block counts nothing that came before. It takes and discards classes until one with ``region_user`` high arrives, and leaves that one waiting with ``region_ready`` low. That class belongs to the first frame that the block starts after the reset, however late it comes. If it arrives before that frame starts, it waits and is taken four cycles after the frame's first pixel. If it arrives later, it is taken within four cycles as the frame's first class, and the classes still owed to the stripes that have ended since the frame started are taken and discarded before those of the running stripe, as in a stream in step. A block row whose deadline passed before the marked class was taken takes ``DEFAULT_CLASS`` for its stripe without setting ``CLASS_UNDERRUN``, and until then every block takes ``DEFAULT_CLASS``. A stripe whose first pixel comes within the three ``clk_pix`` cycles in which the reset ends can be dropped, and a frame that it would start is then not started by the block: the engine must send no marked class for such a frame, nor for a frame that started before the reset, since the block would pair it with the next frame that it starts. The count of classes owed saturates at 65,535, 1.77 frames of the 4K100 stripes, and a marked class that comes later leaves the stream out of step until the next reset of the pixel domain.
 
 Units
 -----

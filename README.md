@@ -78,7 +78,7 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`, with the hand-off views of 
 - Each SRAM moves up its channel's tree only while its inputs keep 20 ps of setup slack before the tree stage's repair. `u_l2_line` and `u_grid0` stop there with inputs still under the 10 ps hold margin, which the repair buffers, and the SRAMs' gates load the higher levels of the tree, whose mean insertion delay rose by 9 ps in r14. The stitched chains differ in length by up to 28 flops.
 - No test kills mutants 4, 90, 94, 107 and 111, so they rest on their proofs. Those of 94, 107 and 111 hold for armed descriptors that keep the frame-height and line-period rules, and those of 107 and 111 for `rst_pix_n` held low for four cycles, as the specification and the interface require. The proofs of 94 and 107 take a fetch of lane two as granted by its third cycle, which rests on the grid unit's grant logic as read, not as proved. The row gaps and column bounds of lane two's input that the proof of 94 needs are proved from the stripe control on, counted in cycles of the gated unit clocks. Mutants 4 and 90 differ only for a committed frame height of zero, which breaks the descriptor rules and whose stripe timing the specification leaves undefined.
 - A class with `region_user` that belongs to a frame whose first pixel came before a pixel reset, or to a frame whose first stripe the block drops because its first pixel comes within the three cycles in which the reset ends, is paired with the next frame that the block starts, and the stream then stays one frame behind until the next reset. The interface tells the engine not to send one. The bench case `class_lag` covers 8 of the 41 lags from -40 to 0 (the bench's pixel memory holds no more), and the class buffer's unit bench covers every lag of the sweep.
-- After a pixel reset the count of classes owed to the first frame's ended stripes saturates at 65,535, as in a stream in step; a first frame whose classes come later than that stays out of step. A late first frame is covered by `class_spill` at lags 5, 30 and 300, in frames of two 64-pixel stripes and of one, and by the class buffer's unit bench at the same lags; no longer lag is run.
+- After a pixel reset the count of classes owed to the first frame's ended stripes saturates at 65,535, 1.77 frames of the 4K100 stripes (272 classes a block row, 36,992 a frame of 2176 lines); a first frame whose marked class comes later than that leaves the stream out of step until the next reset of the pixel domain. A late first frame is covered by `class_spill` at lags 5, 30 and 300, in frames of two 64-pixel stripes and of one, and by the class buffer's unit bench at the same lags; no longer lag is run.
 - The IR figure holds for the 8 by 3 bump array centred on the die (the integration notes say how to recompute it), and the SRAM currents rest on their typical view.
 - Hold inside the block is met by +0.8 ps in the sign-off of r20, below the ECO's 5 ps repair margin; the ECO left the path from `u_l2a_v.even_state[43]` to `u_l2_line` there.
 - Two gated leaf nets miss the TT clock slew limit in r20 (66.7 and 65.4 ps against 60 ps). The flow's clock stages time the slow and fast corners only, so a leaf net can leave the limit without any stage seeing it.
