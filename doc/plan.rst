@@ -247,7 +247,7 @@ stage   work
 
 The coefficient waits beside these stages in a delay line of the same length.
 
-Every pipeline stage of the lanes and the lifting filters ends with a worst setup slack between 0 and 190 ps at the slow corner. A stage's registers carry the stage in their name (``stage<N>_``), so the routed timing can be grouped by stage. The lanes' column engine is a pipeline of its own, and its operand, product, term and sum registers (``engine_grid``, ``engine_product``, ``engine_term``, ``engine_sum``, with their valid, column and tap bits) are stages too, since each holds one grid value for one cycle. The term register keeps the weighted value's bits from 2^9 up with a sticky bit for those below, and the sum stage rounds it, negates the outer taps and adds, so that the rounding's carry chain sits in the stage that would otherwise end early. The registers below hold values for many coefficients and are storage, not stages, so they are left out of that window.
+Every pipeline stage of the lanes and the lifting filters ends with a worst setup slack between 0 and 190 ps at the slow corner. A stage's registers carry the stage in their name (``stage<N>_``), so the routed timing can be grouped by stage. The lanes' column engine is a pipeline of its own, and its operand, product, term and sum registers (``engine_grid``, ``engine_product``, ``engine_term``, ``engine_sum``, with their valid, column and tap bits) are stages too, since each holds one grid value for one cycle. The registers below hold values for many coefficients and are storage, not stages, so they are left out of that window.
 
 ==============================================  ================================================
 storage                                          why

@@ -317,13 +317,11 @@ module knr_thresh_lane
   logic               engine_term_valid;
   logic [3:0]         engine_term_column;
   logic [1:0]         engine_term_tap;
-  logic [18:0]        engine_term;
-  logic               engine_term_sticky;
+  logic signed [17:0] engine_term;
   logic signed [19:0] engine_sum;
   logic signed [19:0] engine_total;
-  logic [27:0]        engine_whole;
-  logic [17:0]        engine_magnitude;
-  logic signed [17:0] engine_rounded;
+  logic [27:0]        engine_rounded;
+  logic signed [27:0] engine_negated;
 
   always_ff @(posedge clk) begin
     if (rst || stripe_start) begin
@@ -351,30 +349,23 @@ module knr_thresh_lane
     engine_product_low <= engine_grid * engine_grid_weight[4:0];
   end
 
-  // Keep the product's bits from 2^9 up, and whether any bit below them is set
-  assign engine_whole = (28'(engine_product_high) << 5) + 28'(engine_product_low);
+  // Subtract the outer taps, whose weights are held as magnitudes
+  always_comb begin
+    engine_rounded = (28'(engine_product_high) << 5) + 28'(engine_product_low) + 28'd512;
+    engine_negated = 28'sd512 - $signed(28'(engine_product_high) << 5) - $signed(28'(engine_product_low));
+  end
 
   always_ff @(posedge clk) begin
     engine_term_column <= engine_product_column;
     engine_term_tap <= engine_product_tap;
-    engine_term <= engine_whole[27:9];
-    engine_term_sticky <= |engine_whole[8:0];
-  end
-
-  // Round the term in the sum stage and negate the outer taps
-  // The outer taps' weights are held as magnitudes, and their term is the negated product
-  // rounded half up, so a magnitude exactly half a step above a whole one rounds toward zero.
-  always_comb begin
-    if (engine_term_tap == 2'd0 || engine_term_tap == 2'd3) begin
-      engine_magnitude = 18'(engine_term[18:1]) + 18'(engine_term[0] && engine_term_sticky);
-      engine_rounded = -$signed(engine_magnitude);
+    if (engine_product_tap == 2'd0 || engine_product_tap == 2'd3) begin
+      engine_term <= 18'(engine_negated >>> 10);
     end else begin
-      engine_magnitude = 18'(engine_term[18:1]) + 18'(engine_term[0]);
-      engine_rounded = $signed(engine_magnitude);
+      engine_term <= 18'(engine_rounded >> 10);
     end
   end
 
-  assign engine_total = (engine_term_tap == 2'd0) ? 20'(engine_rounded) : engine_sum + 20'(engine_rounded);
+  assign engine_total = (engine_term_tap == 2'd0) ? 20'(engine_term) : engine_sum + 20'(engine_term);
 
   always_ff @(posedge clk) begin
     if (engine_term_valid) begin

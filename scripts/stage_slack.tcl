@@ -33,7 +33,7 @@ set named_stages {
   lane {
     engine_grid {^engine_grid(_valid|_column|_tap|_weight)?$}
     engine_product {^engine_product_(valid|column|tap|high|low)$}
-    engine_term {^engine_term(_valid|_column|_tap|_sticky)?$}
+    engine_term {^engine_term(_valid|_column|_tap)?$}
     engine_sum {^engine_sum$}
   }
   lift_h {}

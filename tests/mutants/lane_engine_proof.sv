@@ -99,7 +99,7 @@ module lane_engine_proof (
   logic               engine_issue;
   logic               engine_term_valid;
   logic [1:0]         engine_term_tap;
-  logic signed [17:0] engine_rounded;
+  logic signed [17:0] engine_term;
   logic signed [19:0] engine_sum;
 
   // Relate the lane's pass to the open row, one stage behind the input register
@@ -235,9 +235,9 @@ module lane_engine_proof (
 
   always_ff @(posedge clk) begin
 `ifdef WRONG_RELOAD
-    mutant_sum <= (engine_term_tap == 2'd1) ? 20'(engine_rounded) : mutant_sum + 20'(engine_rounded);
+    mutant_sum <= (engine_term_tap == 2'd1) ? 20'(engine_term) : mutant_sum + 20'(engine_term);
 `else
-    mutant_sum <= (engine_term_tap == 2'd0) ? 20'(engine_rounded) : mutant_sum + 20'(engine_rounded);
+    mutant_sum <= (engine_term_tap == 2'd0) ? 20'(engine_term) : mutant_sum + 20'(engine_term);
 `endif
   end
 
@@ -277,7 +277,7 @@ module lane_engine_proof (
 
   always_ff @(posedge clk) begin
     if (mutant_term_valid) begin
-      mutant_valid_sum <= (engine_term_tap == 2'd0) ? 20'(engine_rounded) : mutant_valid_sum + 20'(engine_rounded);
+      mutant_valid_sum <= (engine_term_tap == 2'd0) ? 20'(engine_term) : mutant_valid_sum + 20'(engine_term);
     end
   end
 
@@ -333,8 +333,6 @@ module lane_engine_proof (
   logic [21:0]        engine_product_high;
   logic [20:0]        engine_product_low;
   logic [3:0]         engine_term_column;
-  logic [18:0]        engine_term;
-  logic               engine_term_sticky;
 `ifndef ENGINE_RESTS
   logic [3:0]         window_columns;
   logic [3:0]         engine_column;
@@ -355,19 +353,6 @@ module lane_engine_proof (
     rounded = ({6'd0, high} << 5) + {7'd0, low} + 28'd512;
     negated = 28'd512 - ({6'd0, high} << 5) - {7'd0, low};
     term_of = (tap == 2'd0 || tap == 2'd3) ? 18'($signed(negated) >>> 10) : 18'(rounded >> 10);
-  endfunction
-
-  // Round a held term in the sum stage as the lane does
-  // The frozen terms still come from term_of, so the value tasks check this rounding against the whole product.
-  function automatic signed [17:0] rounded_of(input [18:0] term, input sticky, input [1:0] tap);
-    logic [17:0] magnitude;
-    if (tap == 2'd0 || tap == 2'd3) begin
-      magnitude = 18'(term[18:1]) + 18'(term[0] && sticky);
-      rounded_of = -$signed(magnitude);
-    end else begin
-      magnitude = 18'(term[18:1]) + 18'(term[0]);
-      rounded_of = $signed(magnitude);
-    end
   endfunction
 
   function automatic signed [15:0] saturated(input signed [19:0] total);
@@ -427,10 +412,7 @@ module lane_engine_proof (
   logic               inverted_term_valid;
   logic [3:0]         inverted_term_column;
   logic [1:0]         inverted_term_tap;
-  logic [27:0]        inverted_whole;
-  logic [18:0]        inverted_term;
-  logic               inverted_term_sticky;
-  logic signed [17:0] inverted_rounded;
+  logic signed [17:0] inverted_term;
   logic signed [19:0] inverted_sum;
   logic signed [19:0] inverted_total;
   logic [191:0]       inverted_value;
@@ -447,11 +429,7 @@ module lane_engine_proof (
     end
   end
 
-  always_comb begin
-    inverted_whole = ({6'd0, inverted_product_high} << 5) + {7'd0, inverted_product_low};
-    inverted_rounded = rounded_of(inverted_term, inverted_term_sticky, inverted_term_tap);
-    inverted_total = (inverted_term_tap == 2'd0) ? 20'(inverted_rounded) : inverted_sum + 20'(inverted_rounded);
-  end
+  assign inverted_total = (inverted_term_tap == 2'd0) ? 20'(inverted_term) : inverted_sum + 20'(inverted_term);
 
   always_ff @(posedge clk) begin
     inverted_grid_column <= inverted_column;
@@ -464,8 +442,7 @@ module lane_engine_proof (
     inverted_product_low <= 21'(inverted_grid) * 21'(inverted_grid_weight[4:0]);
     inverted_term_column <= inverted_product_column;
     inverted_term_tap <= inverted_product_tap;
-    inverted_term <= inverted_whole[27:9];
-    inverted_term_sticky <= |inverted_whole[8:0];
+    inverted_term <= term_of(inverted_product_high, inverted_product_low, inverted_product_tap);
     if (inverted_term_valid) begin
       inverted_sum <= inverted_total;
     end
@@ -485,8 +462,7 @@ module lane_engine_proof (
             && inverted_product_tap == engine_product_tap && inverted_product_high == engine_product_high
             && inverted_product_low == engine_product_low);
     assert (inverted_term_valid == engine_term_valid && inverted_term_column == engine_term_column
-            && inverted_term_tap == engine_term_tap && inverted_term == engine_term
-            && inverted_term_sticky == engine_term_sticky && inverted_sum == engine_sum);
+            && inverted_term_tap == engine_term_tap && inverted_term == engine_term && inverted_sum == engine_sum);
     assert (inverted_value == column_value);
   end
 `else
@@ -841,9 +817,9 @@ module lane_engine_proof (
       `MUTANT_DATA (term_of(inverted_product_high, inverted_product_low, inverted_product_tap)
               == frozen_term[inverted_product_tap]);
     if (frozen && engine_term_valid && engine_term_column == watched)
-      `LANE_DATA (engine_rounded == frozen_term[engine_term_tap]);
+      `LANE_DATA (engine_term == frozen_term[engine_term_tap]);
     if (frozen && inverted_term_valid && inverted_term_column == watched)
-      `MUTANT_DATA (inverted_rounded == frozen_term[inverted_term_tap]);
+      `MUTANT_DATA (inverted_term == frozen_term[inverted_term_tap]);
 `endif
     if (engine_tap != 2'd0) `CONTROL (window_loaded[engine_column] && engine_column < 4'd12);
     if (inverted_tap != 2'd0) `CONTROL (window_loaded[inverted_column] && inverted_column < 4'd12);
