@@ -216,3 +216,13 @@ Each row is one run that decided something. Slack is at the slow corner (SS) in 
      - 0 beyond the stock classes
      - 108,958 synthesized, 113,939 placed
      - 53,255 core, 16,702 cells
+   * - `r22 <r22-engine-sum.rst>`_
+     - 27efc8c from a clean checkout on 8 threads, stopped in detailed routing
+     - global routing: the column-value write of both lanes below zero with the term's rounding in the sum stage; reverted
+     - -35.8 (global route)
+     - -547.9
+     - +6.3
+     - 0
+     - not run
+     - 108,908 synthesized
+     - not measured
