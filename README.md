@@ -33,7 +33,7 @@ The RTL is frozen. Since run r08 it changed under the freeze four times, with th
 | cells | about 50,000 planned, 100,000 as the specification's planned size | 108,958 after synthesis, 113,939 placed | r20 at 29ad77d |
 | RTL coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | signoff `coverage`, r20 at 29ad77d |
 | threshold path latency | at most 21 cycles | 10 cycles through each lane, input and output registers included | r20 at 29ad77d |
-| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 260.8 ps (three attempts, run r09), and the column engine's sum stage at 201.6 ps in lane one and 215.4 ps in lane two (not attempted) | r20 at 29ad77d, open |
+| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 260.8 ps (three attempts, run r09), and the column engine's sum stage at 201.6 ps in lane one and 215.4 ps in lane two (one attempt, run r22: with the term's rounding moved into it, the column-value write that shares its adder fell below zero, so it was reverted) | r20 at 29ad77d, open |
 | keep registers cloned from placed timing | each clone recorded | 6 registers cloned, each held to its original by `scripts/check_clones.py` | r20 at 29ad77d |
 
 `bash .ci/run` passed 6 of 6 steps from a clean clone with an empty environment in 10.4 minutes at commit 0263a08, while the flow of run r20 ran beside it; later commits add a hand-run script, documents and pending rows only. The design is one flat level with no hierarchy, so no flat-timing script is needed.
@@ -98,7 +98,7 @@ You need the installed tools of the ASAP7 flow on your PATH: OpenROAD, Yosys (wi
 | `python3 tests/unit/NAME/run*.py` | the unit bench of one unit against its own reference, seconds each |
 | `signoff run signoff/kuopio_nr.toml --only lock,design,bench --out build/signoff-bench` | the self-checking bench on the RTL, about 30 seconds |
 | `signoff run signoff/kuopio_nr.toml` | the whole sign-off, about 50 minutes |
-| `make signoff` | the whole design from the RTL through routing, the timing ECO, the GDS and the hand-off views, then the whole sign-off beside the scripts above (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), about three hours from a clean checkout on 8 threads |
+| `make signoff` | the whole design from the RTL through routing, the timing ECO, the GDS and the hand-off views, then the whole sign-off beside the scripts above (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), about three hours from a clean checkout on 8 threads; detailed routing holds up to 39 GB, so run one at a time on a 48 GB machine |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/flow/handoff` with their manifest, and the checks of the views against each other |
 | `make prove-mutants` | the mutant equivalence proofs, about eight minutes |
 
