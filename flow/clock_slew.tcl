@@ -30,7 +30,8 @@ proc worst_sink_slew {gate} {
   set worst 0.0
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
-    set slew [sta::time_sta_ui [get_property [get_pins [$iterm getName]] slew_max]]
+    # The property is already in the user's time unit (ps).
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
     set worst [expr {max($worst, $slew)}]
   }
   return $worst
@@ -69,6 +70,7 @@ foreach gate $gates {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
+  if {[llength $sinks] < 2} { error "clock_slew: $name drives [llength $sinks] clock pins, too few to split" }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
