@@ -33,7 +33,7 @@ Each corner has two models with the same cell, ports and input arcs. The late mo
 
 Note two limits of the models. The clock-to-output delays leave out the short wire from the output buffer to the pin, which adds about 3 ps in the block's own timing, so the models may lie up to 5 ps below the block's own timing there, never above it in the early model. The models cover the functional mode only.
 
-Hold inside the block is met with little to spare, +0.8 ps in run r20 under the block's own 5% on-chip variation and 8 ps hold uncertainty. If your sign-off applies larger derates or uncertainty, time the block alone from its netlist and SPEF with the hand-off SDC and your margins, because the models do not show its internal paths.
+Hold inside the block is met with little to spare, +0.8 ps in run r21 under the block's own 5% on-chip variation and 8 ps hold uncertainty. If your sign-off applies larger derates or uncertainty, time the block alone from its netlist and SPEF with the hand-off SDC and your margins, because the models do not show its internal paths.
 
 The SDC files are the block's own constraints for timing the block flat from its netlist and SPEF. They read no other file. Their port delays name a register inside the block as the reference pin, so they cannot be used at the top.
 
@@ -91,18 +91,18 @@ Power
 
 The supply pins are the block's M9 straps, which run north to south over the whole core, 1.6 um wide, with VDD and VSS alternating every 2.7 um. The abstract lists every strap as a rectangle of the pin ``VDD`` or ``VSS``. The straps reach the cell rails and the SRAM supply pins through the M8 lines and via stacks of the block.
 
-The block's IR figure holds for one arrangement of the SoC's bumps over it. The bumps stand on a 50 um grid of 8 columns and 3 rows, centred on the outline, at x = 26.798 + 50 i um (i = 0 to 7) and y = 18.850 + 50 j um (j = 0 to 2). VDD is at the south-west bump, and VDD and VSS alternate along every row and column, so a bump is VDD where i + j is even. Each bump has a 16 um pad and feeds every M9 strap of its rail that lies at least partly under the pad, at the middle of the overlap. Under that assumption the block's own static drop at SS must stay within 3% of each rail, and the drop in your bumps and package comes on top. Run r20 dropped 2.19% (13.8 mV) at worst, at a register file, so about 5 mV of the 3% is left for your bumps and package if you hold the block to the same limit. An earlier grid of straps 10.8 um apart (run r08) dropped 26.0%. If your bumps lie otherwise over the block, compute the block's drop again with your bump positions as the feed points, which ``scripts/feed_points.py`` writes for the grid above.
+The block's IR figure holds for one arrangement of the SoC's bumps over it. The bumps stand on a 50 um grid of 8 columns and 3 rows, centred on the outline, at x = 26.798 + 50 i um (i = 0 to 7) and y = 18.850 + 50 j um (j = 0 to 2). VDD is at the south-west bump, and VDD and VSS alternate along every row and column, so a bump is VDD where i + j is even. Each bump has a 16 um pad and feeds every M9 strap of its rail that lies at least partly under the pad, at the middle of the overlap. Under that assumption the block's own static drop at SS must stay within 3% of each rail, and the drop in your bumps and package comes on top. Run r21 dropped 2.19% (13.8 mV) at worst, at a register file, so about 5 mV of the 3% is left for your bumps and package if you hold the block to the same limit. An earlier grid of straps 10.8 um apart (run r08) dropped 26.0%. If your bumps lie otherwise over the block, compute the block's drop again with your bump positions as the feed points, which ``scripts/feed_points.py`` writes for the grid above.
 
-The block drew 79.25 mW at SS on the sustained workload in run r20, as the sign-off's power check measures it from the workload's activity. The table splits it by group.
+The block drew 79.26 mW at SS on the sustained workload in run r21, as the sign-off's power check measures it from the workload's activity. The table splits it by group.
 
 =========================  ==========
 group                      power (mW)
 =========================  ==========
 SRAM macros                41.27
-sequential cells           21.44
-clock network              8.52
+sequential cells           21.43
+clock network              8.53
 combinational cells        8.02
-whole block                79.25
+whole block                79.26
 =========================  ==========
 
 Leakage is 2.70 mW of the whole. The SRAM figure rests on the specification's power for each macro size and the macros' own Liberty, so it is an estimate. The activity comes from a run without cell delays, so glitch power is left out.
@@ -112,23 +112,23 @@ Clocks
 
 ``clk_pix`` runs at 943 ps and ``clk_csr`` at 10 ns, asynchronous to each other. Both enter as plain clock pins with no generated clock inside. In scan shift both run at 10 ns. The tree of ``clk_pix`` runs along the south strip from the pin at the middle of the south edge.
 
-The insertion delay is the arrival of the rising edge at a register's clock pin after an ideal edge at the block's pin, midway between the early and late analysis, without derates, as in the timing models. The table gives it at the port registers, which are the registers that the ports' paths start or end on, and at every register of each clock. Skew is the spread between the earliest and latest register of a row. Clock gates and SRAMs are not counted. The figures come from ``scripts/clock_report.tcl`` on the final database of run r20. Each SRAM is clocked ahead of the registers that write it, so that its inputs meet hold (10 to 78 ps ahead of the mean of its channel's registers before routing, in run r14).
+The insertion delay is the arrival of the rising edge at a register's clock pin after an ideal edge at the block's pin, midway between the early and late analysis, without derates, as in the timing models. The table gives it at the port registers, which are the registers that the ports' paths start or end on, and at every register of each clock. Skew is the spread between the earliest and latest register of a row. Clock gates and SRAMs are not counted. The figures come from ``scripts/clock_report.tcl`` on the final database of run r21. Each SRAM is clocked ahead of the registers that write it, so that its inputs meet hold (10 to 78 ps ahead of the mean of its channel's registers before routing, in run r14).
 
 ========  ======================  =========  ==============================  ==============================
 clock     registers               count      SS, min / mean / max (ps)       FF, min / mean / max (ps)
 ========  ======================  =========  ==============================  ==============================
-clk_pix   pixel inputs            15         284.3 / 290.1 / 291.7           187.3 / 190.9 / 192.0
-clk_pix   pixel outputs           15         284.5 / 286.6 / 288.0           188.9 / 190.7 / 191.9
-clk_pix   region port             7          277.9 / 285.5 / 298.4           183.1 / 189.0 / 200.2
-clk_pix   scan ports 0 to 14      30         262.7 / 275.1 / 298.4           171.3 / 181.7 / 199.0
-clk_pix   reset synchronizer      1          270.8                           181.4
-clk_pix   all port registers      68         262.7 / 282.0 / 298.4           171.3 / 186.4 / 200.2
-clk_pix   every register          17,557     257.9 / 291.0 / 327.3           166.2 / 192.7 / 221.5
+clk_pix   pixel inputs            15         284.1 / 289.9 / 291.5           187.1 / 190.7 / 191.8
+clk_pix   pixel outputs           15         284.5 / 286.7 / 288.0           188.9 / 190.7 / 192.0
+clk_pix   region port             7          277.9 / 285.7 / 298.4           183.2 / 189.3 / 201.6
+clk_pix   scan ports 0 to 14      30         262.7 / 275.1 / 298.5           171.3 / 181.7 / 199.1
+clk_pix   reset synchronizer      1          270.9                           181.4
+clk_pix   all port registers      68         262.7 / 281.9 / 298.5           171.3 / 186.5 / 201.6
+clk_pix   every register          17,557     258.0 / 291.1 / 328.6           166.2 / 192.9 / 222.9
 clk_csr   all port registers      70         55.3 / 58.9 / 62.7              36.6 / 39.8 / 43.6
 clk_csr   every register          73         55.3 / 58.9 / 62.7              36.6 / 39.8 / 43.6
 ========  ======================  =========  ==============================  ==============================
 
-The skew at the port registers of ``clk_pix`` is 35.7 ps at SS and 28.9 ps at FF, and that of ``clk_csr`` is 7.4 ps and 7.1 ps. Balance your tree to the mean insertion delay of every register, which is also the reference of the port budgets below. The timing models give the earliest and latest arrival at any clock pin of the block, SRAMs and clock gates included, as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` values.
+The skew at the port registers of ``clk_pix`` is 35.8 ps at SS and 30.3 ps at FF, and that of ``clk_csr`` is 7.4 ps and 7.1 ps. Balance your tree to the mean insertion delay of every register, which is also the reference of the port budgets below. The timing models give the earliest and latest arrival at any clock pin of the block, SRAMs and clock gates included, as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` values.
 
 Port budgets
 ------------
@@ -180,7 +180,7 @@ reset              outcome at the ports
 Test
 ----
 
-Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks. Shift at up to 100 MHz on both clocks. The kit's scan flop has only an inverted output, so a bit shifted into a chain leaves it inverted when the chain's length is odd. The flow writes each chain's flops in shift order into ``build/flow/scan_chains.json``. The stitcher links the flops of one clock leaf in a row, so the chains differ in length by up to 37 flops. The lengths below are those of run r20 and change with each run of the flow.
+Every flop is a scan flop, and every clock gate opens while ``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``clk_pix`` flops and chain 15 holds the ``clk_csr`` flops, so no chain mixes clocks. Shift at up to 100 MHz on both clocks. The kit's scan flop has only an inverted output, so a bit shifted into a chain leaves it inverted when the chain's length is odd. The flow writes each chain's flops in shift order into ``build/flow/scan_chains.json``. The stitcher links the flops of one clock leaf in a row, so the chains differ in length by up to 37 flops. The lengths below are those of runs r20 and r21 and change with each run of the flow.
 
 =====  =======  ======  ===============
 chain  clock    length  at ``scan_out``
@@ -206,12 +206,12 @@ chain  clock    length  at ``scan_out``
 Estimates
 ---------
 
-The SRAMs have a typical view only, which every corner reads. Their timing is derated by 10% each way at every corner, so the internal paths through them are estimates, while the port arcs are not, since every port is registered. Their power (41.3 mW of the 79.3 mW in run r20) and the IR drop that rests on it are estimates too.
+The SRAMs have a typical view only, which every corner reads. Their timing is derated by 10% each way at every corner, so the internal paths through them are estimates, while the port arcs are not, since every port is registered. Their power (41.3 mW of the 79.3 mW in run r21) and the IR drop that rests on it are estimates too.
 
 Netlist against the RTL
 -----------------------
 
-The sign-off's ``rtl`` check compares the routed netlist with the RTL, with ``scan_en`` low. On the final database of run r20 it proved every output, every register's clock and reset and every SRAM input equal, the 6 clones of enable registers among the registers, and left 29 points undecided: product bits of the four horizontal lifting filters' multipliers (``u_l1a_h.stage10_product``, ``u_l1s_h.stage1_product``, ``u_l2a_h.stage10_product``, ``u_l2s_h.stage1_product``) and bits of each lane's ``engine_weight``; six register bits of the RTL (of the lanes' ``column_offset`` and ``u_grid.stage5_outer``) have no partner in the netlist. The undecided points rest on 64 random runs of 20,000 cycles, which showed no difference, and on the gate-level bench runs. The scan outputs are not compared. Each clone takes its original's D net on a copy of its original's clock gate, which ``scripts/check_clones.py`` checks for every clone. On run r19's database the same check paired none of 13 such clones and failed; ``scripts/merge_clones.py`` writes a copy with the clones merged back, on which it passed there.
+The sign-off's ``rtl`` check compares the routed netlist with the RTL, with ``scan_en`` low. On the final database of run r21 it proved every output, every register's clock and reset and every SRAM input equal, the 6 clones of enable registers among the registers, and left 29 points undecided: product bits of the four horizontal lifting filters' multipliers (``u_l1a_h.stage10_product``, ``u_l1s_h.stage1_product``, ``u_l2a_h.stage10_product``, ``u_l2s_h.stage1_product``) and bits of each lane's ``engine_weight``; six register bits of the RTL (of the lanes' ``column_offset`` and ``u_grid.stage5_outer``) have no partner in the netlist. The undecided points rest on 64 random runs of 20,000 cycles, which showed no difference, and on the gate-level bench runs. The scan outputs are not compared. Each clone takes its original's D net on a copy of its original's clock gate, which ``scripts/check_clones.py`` checks for every clone. On run r19's database the same check paired none of 13 such clones and failed; ``scripts/merge_clones.py`` writes a copy with the clones merged back, on which it passed there.
 
 Checks of the views
 -------------------

@@ -216,6 +216,16 @@ Each row is one run that decided something. Slack is at the slow corner (SS) in 
      - 0 beyond the stock classes
      - 108,958 synthesized, 113,939 placed
      - 53,255 core, 16,702 cells
+   * - `r21 <r21-clock-slew.rst>`_
+     - e39a3b2 from a clean checkout on 8 threads, the clock slew stage from 8c467b5 on; sign-off again at ded73f3
+     - GDS, views and the whole sign-off: SIGNOFF PASS; stage slack outside the window in three stages
+     - +9.5 (extracted)
+     - 0
+     - +0.8
+     - 0
+     - 0 beyond the stock classes
+     - 108,958 synthesized, 113,853 in the final design
+     - 53,255 core, 16,703 cells
    * - `r22 <r22-engine-sum.rst>`_
      - 27efc8c from a clean checkout on 8 threads, stopped in detailed routing
      - global routing: the column-value write of both lanes below zero with the term's rounding in the sum stage; reverted
