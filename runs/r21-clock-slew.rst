@@ -6,7 +6,7 @@ Run r20 laid out the class buffer's repaired pairing of the first frame after a 
 One ``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran in a fresh clone of e39a3b2 with an empty build folder, on 8 threads. It was restarted twice, each time from the stage that stopped, since every stage is stamped by the content of its inputs:
 
 - Detailed routing was ended by the out-of-memory killer after 1,795 s, while a second flow (run r22) routed beside it. Each held 28 to 39 GB of the machine's 48 GB. The second flow was stopped and the route ran again alone.
-- The new stage failed at its first run. It scaled the slew property, which is already in ps, by 10^12, put all 771 gates over the margin, and stopped on a gate too small to split. Commit 8c467b5 reads the property as it is and stops the stage on a gate with fewer than two clock pins. The clone was brought to that commit, which changes no other flow input.
+- The new stage failed at its first run. It scaled the slew property, which is already in ps, by 10^12, put all 771 gates over the margin, and stopped on a domain error while placing a gate's halves, most likely a gate with one flop and so an empty half (not traced further). Commit 8c467b5 reads the property as it is and stops the stage on a gate with fewer than two clock pins. The clone was brought to that commit, which changes no other flow input.
 
 The sign-off found nothing under the two pending rows of the clock slew, so commit ded73f3 removed them, and the sign-off ran again on the same database from ``make signoff`` in the clone at ded73f3. The figures below are from that last run.
 
