@@ -33,7 +33,7 @@ The RTL is frozen. Since run r08 it changed under the freeze four times, with th
 | cells | about 50,000 planned, 100,000 as the specification's planned size | 108,958 after synthesis, 113,853 in the final design | r21 at ded73f3 |
 | RTL coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | signoff `coverage`, r21 at ded73f3 |
 | threshold path latency | at most 21 cycles | 10 cycles through each lane, input and output registers included | r21 at ded73f3 |
-| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 260.8 ps (three attempts, run r09), and the column engine's sum stage at 201.6 ps in lane one and 215.4 ps in lane two (one attempt, run r22: with the term's rounding moved into it, the column-value write that shares its adder fell below zero, so it was reverted) | r21 at ded73f3, open |
+| per-stage worst setup slack of the threshold lanes and lifting filters | 0 to 190 ps | `stage_slack` prints `124 passed, 3 failed`: 113 of its 116 stage rows inside, no unclassified register in its 10 units and none outside them; lane two's stage 0 at 260.8 ps (three attempts, run r09), and the column engine's sum stage at 201.6 ps in lane one and 215.4 ps in lane two (one attempt, run r22 at 27efc8c: with the term's rounding moved into it, the column-value write that shares its adder fell below zero, so it was reverted) | r21 at ded73f3, open |
 | keep registers cloned from placed timing | each clone recorded | 6 registers cloned, each held to its original by `scripts/check_clones.py` | r21 at ded73f3 |
 
 `bash .ci/run` passed 6 of 6 steps from a clean clone with an empty environment in 14.6 minutes at commit ded73f3, while the sign-off of run r21 ran beside it; later commits add documents and run records only. The design is one flat level with no hierarchy, so no flat-timing script is needed.
@@ -84,7 +84,7 @@ Release 1.0 is commit ce53e9c, tagged `release-1.0`, with the hand-off views of 
 - The flow's clock tree and routing stages time the slow and fast corners only. Its clock slew stage times the routed design at TT and splits a gate whose clock pins pass 56 ps, but it cannot mend a tree buffer's net, and its margin of 4 ps under the sign-off's 60 ps rests on the flow's own extraction, which matched the sign-off's at 52.2 ps in r21.
 - The early models are the late ones with each output's table lowered by one measured spread, so they keep the late tables' slope against load and their late transitions. `check_handoff_timing.tcl` compares them at one load (5.76 fF) only.
 - The pin access trial routes each pin straight out on its own layer with no other wires at the top, and only with OpenROAD's router, which accepts a wire's overlap with the abstract's obstruction inside the pin. A router that reports every such overlap as a short cannot reach the pins through this abstract.
-- The sign-off's `rtl` check failed on r19's clones of enable registers and passed on r20's and r21's, which are of the same kind (each takes its original's D net); what separates them was not found, so a later layout may fail it again. `scripts/check_clones.py` runs in `make signoff`, and `scripts/merge_clones.py` writes a copy with the clones merged back for the check. The check leaves 29 points undecided on r20 (multiplier product bits of the horizontal filters and bits of the lanes' `engine_weight`), which rest on its random runs and the gate-level bench runs. The flow's clone stage cloned 7 registers in r11 to r17, 15 in r19 and 6 in r20 and r21, and the check passed on r21's own database.
+- The sign-off's `rtl` check failed on r19's clones of enable registers and passed on r20's and r21's, which are of the same kind (each takes its original's D net); what separates them was not found, so a later layout may fail it again. `scripts/check_clones.py` runs in `make signoff`, and `scripts/merge_clones.py` writes a copy with the clones merged back for the check. The check leaves 29 points undecided on r20 and on r21 (multiplier product bits of the horizontal filters and bits of the lanes' `engine_weight`), which rest on its random runs and the gate-level bench runs. The flow's clone stage cloned 7 registers in r11 to r17, 15 in r19 and 6 in r20 and r21, and the check passed on r21's own database.
 - The column engine's sum stage holds only a 20-bit add and ends above the stage-slack window in both lanes. Moving the term's rounding into it (run r22) took the column-value write, which shares its adder, below zero, so the stage can only be filled by writing the column values a cycle later, which has not been tried.
 
 ## Using it
